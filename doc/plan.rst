@@ -1,0 +1,194 @@
+Implementation plan
+===================
+
+Ananke-SCP is built as a top level, ``scp_top``, with four hardened chaining
+lanes, ``scp_lane`` (``u_lane0`` to ``u_lane3``), and one hardened pairing
+partition, ``scp_pairing`` (``u_pairing``). The ports, formats and behaviour
+seen from outside are given in the interface document. This document gives the
+partitions, their ports and the physical plan.
+
+Data flow
+---------
+
+A beat enters the hit input register at the west edge and is written into the
+12-entry input buffer. The distributor reads the head of the buffer, picks a
+free lane at the first beat of a pair and streams the pair to that lane on a
+broadcast bus with one valid for each lane. It returns a credit for every beat
+that leaves the buffer. The lane stores the hits in its intake memories, sorts
+each mate by diagonal and walks the sorted hits into chains. Its chain records
+and end-of-mate transfers go to the pairing partition on a chain bus of its
+own. The pairing partition keeps one slot for each lane, compares the chains
+of the two mates of a slot once both end-of-mate transfers have arrived, and
+sends the records on the pair output.
+
+Partition ports
+---------------
+
+Every partition port is registered inside the partition on the receiving side,
+except where a table says otherwise.
+
+Lane
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - clock tap
+   * - ``rst_n``
+     - in
+     - 1
+     - reset from the top's reset pipeline
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 2, 2
+     - scan
+   * - ``hit_valid``
+     - in
+     - 1
+     - a beat of this lane's pair is on ``hit_data``
+   * - ``hit_data``
+     - in
+     - 144
+     - beat, as at the top's hit port
+   * - ``cfg_gap``
+     - in
+     - 16
+     - gap tolerance of the pair, valid with its first beat
+   * - ``cfg_insert_min``, ``cfg_insert_max``
+     - in
+     - 16, 16
+     - insert-size window of the pair, valid with its first beat
+   * - ``cfg_orientation``
+     - in
+     - 4
+     - orientation mask of the pair, valid with its first beat
+   * - ``hit_ready``
+     - out
+     - 1
+     - the lane takes a new pair from the next beat on
+   * - ``chain_valid``
+     - out
+     - 1
+     - a transfer is on ``chain_data``
+   * - ``chain_last``
+     - out
+     - 1
+     - the transfer is an end-of-mate transfer
+   * - ``chain_data``
+     - out
+     - 128
+     - chain record or end-of-mate transfer
+   * - ``chain_ready``
+     - in
+     - 1
+     - the pairing partition takes the transfer
+   * - ``hits_dropped``, ``chains_dropped``
+     - out
+     - 32, 32
+     - status counters
+
+``hit_ready`` is low from the cycle after a lane takes the first beat of a pair
+until its intake memories are free again. Once a pair has started, the lane
+takes one beat in every cycle in which ``hit_valid`` is high, until the beat
+with the last-of-pair bit. The distributor never starts a pair on a lane whose
+``hit_ready`` is low.
+
+For each pair a lane sends the chain records of mate 0 in index order followed
+by the end-of-mate transfer of mate 0, and likewise for mate 1. The two mates'
+transfers may interleave. Every transfer of a pair comes before any transfer of
+the lane's next pair.
+
+.. list-table:: Chain record on ``chain_data``
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 127:120
+     - pair tag
+   * - 119
+     - mate
+   * - 118
+     - strand
+   * - 117:86
+     - reference start
+   * - 85:54
+     - reference end
+   * - 53:38
+     - read start
+   * - 37:22
+     - read end
+   * - 21:7
+     - score
+   * - 6:0
+     - hits minus one
+
+.. list-table:: End-of-mate transfer on ``chain_data``
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 127:120
+     - pair tag
+   * - 119
+     - mate
+   * - 118:112
+     - chains sent, 0 to 64
+   * - 111
+     - the mate had more than 128 hits
+   * - 110
+     - the mate had more than 64 chains
+   * - 109:94
+     - insert-size minimum of the pair
+   * - 93:78
+     - insert-size maximum of the pair
+   * - 77:74
+     - orientation mask of the pair
+   * - 73:0
+     - zero
+
+The window and the orientation travel with both end-of-mate transfers, so the
+pairing slot takes the settings that the pair was copied with, even when the
+lane has already taken the next pair with other settings.
+
+Pairing partition
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Description
+   * - ``clk``, ``rst_n``
+     - in
+     - 1, 1
+     - clock tap, reset from the top's reset pipeline
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 2, 2
+     - scan
+   * - ``chain_valid``, ``chain_last``, ``chain_ready``
+     - in, in, out
+     - 4, 4, 4
+     - chain buses, bit *k* for lane *k*
+   * - ``chain_data``
+     - in
+     - 512
+     - bits 128 × *k* + 127 to 128 × *k* for lane *k*
+   * - ``pair_valid``, ``pair_data``, ``pair_ready``
+     - out, out, in
+     - 1, 128, 1
+     - the top's pair output, driven from the partition's output registers
+
+The slot of lane *k* takes the lane's chains at addresses 64 × *k* plus the
+chain index of ``M0`` (mate 0) and ``M1`` (mate 1). ``chain_ready`` of a lane
+is low while its slot still holds an earlier pair, and while a comparator read
+or another lane's write holds the memory that the transfer needs.
