@@ -25,7 +25,12 @@ Partition ports
 ---------------
 
 Every partition port is registered inside the partition on the receiving side,
-except where a table says otherwise.
+except the ready signals of the chain buses and the pair output. A ready that
+is registered on arrival would reach the sender a cycle late, and the sender
+could not tell whether its transfer was taken. ``chain_ready`` and
+``pair_ready`` therefore come from a flop on the sending side of the ready and
+enable the receiver's output register and FIFO in the cycle in which they
+arrive.
 
 Lane
 ~~~~
@@ -94,8 +99,11 @@ Lane
      - 32, 32
      - status counters
 
-``hit_ready`` is low from the cycle after a lane takes the first beat of a pair
-until its intake memories are free again. Once a pair has started, the lane
+A lane registers ``hit_valid`` on arrival, so when the first beat of a pair
+reaches its input register at edge *e*, ``hit_ready`` is low from edge *e* + 1
+until the intake memories are free again. The distributor, which registers
+``hit_ready`` in turn, ignores the ``hit_ready`` of a lane for the two edges
+after it has sent the lane a first beat. Once a pair has started, the lane
 takes one beat in every cycle in which ``hit_valid`` is high, until the beat
 with the last-of-pair bit. The distributor never starts a pair on a lane whose
 ``hit_ready`` is low.

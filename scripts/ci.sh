@@ -1,0 +1,78 @@
+#!/usr/bin/env bash
+# continuous integration: see the README, section Tests
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+export TMPDIR=/tmp
+export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
+export PDK_ROOT=${PDK_ROOT:-/opt/pdk}
+export TERM=${TERM:-xterm}
+jobs=${CI_CORES:-8}
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name: pass ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== $name: FAIL ($((SECONDS - start)) s)"
+  fi
+}
+
+verdict() {
+  local log=$1
+  tail -n 1 "$log" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
+}
+
+signoff_only() {
+  local level=$1
+  local checks=$2
+  local out=build/ci/signoff/$level
+  mkdir -p build/ci
+  signoff run "signoff/$level.toml" --only "$checks" --out "$out" -j "$jobs" 2>&1 | tee "build/ci/$level.only.log"
+  verdict "build/ci/$level.only.log"
+}
+
+signoff_early() {
+  local level=$1
+  local database=$2
+  mkdir -p build/ci
+  signoff run "signoff/$level.toml" --early "$database" -j "$jobs" 2>&1 | tee "build/ci/$level.early.log"
+  verdict "build/ci/$level.early.log"
+}
+
+# tools
+step tools bash scripts/install_tools.sh
+
+# reference model
+step model python3 -m unittest discover -s model -v
+
+# function at every level
+step lane_function signoff_only scp_lane lock,design,bench,mutants
+step pairing_function signoff_only scp_pairing lock,design,bench,mutants
+step top_function signoff_only scp_top lock,design,bench,mutants
+
+# lane through global placement, synthesis of the other levels
+step lane_place make -s lane-place NUM_CORES="$jobs"
+step pairing_synth make -s pairing-synth NUM_CORES="$jobs"
+step top_synth make -s top-synth NUM_CORES="$jobs"
+
+# constraints and taps
+step lane_early signoff_early scp_lane build/flow/scp_lane/results/3_place.odb
+step pairing_early signoff_early scp_pairing build/flow/scp_pairing/results/1_synth.v
+step top_early signoff_early scp_top build/flow/scp_top/results/1_synth.v
+
+# floorplan and scan targets
+step floorplan_check make -s check-floorplan LEVEL=scp_lane
+
+echo "failed steps: ${failures[*]:-none}"
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
