@@ -196,8 +196,11 @@ returned in the order of the beats, and the seeder samples a beat's credit one
 edge after the beat has left.
 
 Latency is counted in ``clk`` edges. A beat that the block samples at edge *n*
-has its credit sampled by the seeder at edge *n* + *L*. While the distributor
-is not waiting for a free lane, *L* is at most 5. The 12 credits cover the 5
+has its credit sampled by the seeder at edge *n* + *L*. *L* is at least 3,
+and at most 5 for a beat that arrives when the buffer holds no backlog: the
+distributor has not waited for a free lane, nor been held by
+``CONTROL.enable``, from 12 cycles before the beat until its credit. The 12
+credits cover the 5
 cycles inside the block and 7 cycles outside it, from the edge at which the
 seeder samples a credit to the edge at which the block samples the beat that
 the credit allows. With a standing queue in the buffer, which follows any stall
@@ -213,7 +216,10 @@ rising edge at which ``rst_n`` is sampled high. ``hit_credit`` is low before
 edge *R* + 24 and high in the 12 cycles that follow edges *R* + 24 to *R* + 35,
 so the seeder samples the 12 initial credits at edges *R* + 25 to *R* + 36. The
 seeder must count credits from edge *R* + 25 on, which allows up to 24 cycles
-for its own reset pipeline. A beat is first accepted at edge *R* + 26.
+for its own reset pipeline. A beat is first accepted at edge *R* + 26. No
+returned credit leaves before the initial ones, so beats leave the buffer from
+edge *R* + 36 on, and the first beats after a reset can see a latency of up to
+12 minus the seeder's loop.
 
 Lane assignment
 ~~~~~~~~~~~~~~~
@@ -514,12 +520,15 @@ Both resets are synchronous and active low, and either can be asserted alone.
      - register port state, registers to their reset values
      - everything in the ``clk`` domain, pairs in flight and their settings
 
-While ``rst_n`` is low and until the initial credits, ``hit_credit`` is low,
-and ``hit_valid`` is ignored. ``pair_valid`` is low while ``rst_n`` is low and
-until the first record after it. Pairs in flight are lost without records.
-Counters read zero.
+The reset is registered at the pin and passes through reset pipelines, so it
+takes hold over the first edges. From the sixth ``clk`` edge after the first
+edge at which ``rst_n`` is sampled low, and until the initial credits,
+``hit_credit`` is low and ``hit_valid`` is ignored. From that edge on,
+``pair_valid`` is low until the first record after the reset, and the counters
+read zero. Pairs in flight are lost without records.
 
-While ``s_axi_aresetn`` is low, ``s_axi_awready``, ``s_axi_wready``,
+From the second ``axi_clk`` edge at which ``s_axi_aresetn`` is sampled low
+and while it stays low, ``s_axi_awready``, ``s_axi_wready``,
 ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` are low, and a request
 in progress is lost without a response. The ready signals rise at the latest 4
 ``axi_clk`` cycles after the first ``axi_clk`` edge at which
