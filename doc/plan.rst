@@ -200,3 +200,63 @@ The slot of lane *k* takes the lane's chains at addresses 64 × *k* plus the
 chain index of ``M0`` (mate 0) and ``M1`` (mate 1). ``chain_ready`` of a lane
 is low while its slot still holds an earlier pair, and while a comparator read
 or another lane's write holds the memory that the transfer needs.
+
+Partition budgets
+-----------------
+
+Every partition port is registered at both ends, so a path across a partition
+boundary runs from a register in one level through the channel to a register
+in the next. Of the 938 ps period, 28 ps of setup uncertainty leave 910 ps,
+which are split into 300 ps inside the sending partition (clock to output and
+the wire to its pin), 310 ps for the top's wire and repeaters across the
+channel, and 300 ps inside the receiving partition (pin to register, setup
+included). An input therefore arrives 610 ps after the clock edge, and an
+output must leave 610 ps before the next edge. Port delays count from the mean
+clock arrival at the partition's own registers, so the insertion delay of each
+partition drops out and only the spread between the taps remains.
+
+For hold, an input may change right at the clock edge, and an output must hold
+for 20 ps after it, which covers the 20 ps arrival spread across the five taps.
+The pair output goes from the pairing partition's output registers straight to
+the top's pins beside its east edge. Its budget is the top's 420 ps plus 40 ps
+for the short wire and port buffer in the top. In shift mode every port has
+4 ns of the 10 ns period, as at the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - Ports
+     - Input delay, max and min (ps)
+     - Output delay, max and min (ps)
+   * - lane
+     - ``rst_n``, ``scan_en``, ``scan_in``, ``hit_valid``, ``hit_data``,
+       ``cfg_*``, ``chain_ready``
+     - 610, 0
+     -
+   * - lane
+     - ``scan_out``, ``hit_ready``, ``chain_valid``, ``chain_last``,
+       ``chain_data``, ``hits_dropped``, ``chains_dropped``
+     -
+     - 610, −20
+   * - pairing
+     - ``rst_n``, ``scan_en``, ``scan_in``, ``chain_valid``, ``chain_last``,
+       ``chain_data``
+     - 610, 0
+     -
+   * - pairing
+     - ``scan_out``, ``chain_ready``
+     -
+     - 610, −20
+   * - pairing
+     - ``pair_ready``
+     - 460, 0
+     -
+   * - pairing
+     - ``pair_valid``, ``pair_data``
+     -
+     - 460, −20
+   * - both, shift mode
+     - every port but ``clk``
+     - 4000, 0
+     - 4000, −20

@@ -1,5 +1,3 @@
-source $::env(SCRIPTS_DIR)/util.tcl
-
 set level $::env(DESIGN_NAME)
 set failures 0
 
@@ -43,6 +41,8 @@ set targets {
 }
 set target [dict get $targets $level]
 
+read_db $::env(RESULTS_DIR)/3_place.odb
+
 # flow settings
 check "routing layers" \
   [expr {$::env(MIN_ROUTING_LAYER) eq "M2" && $::env(MAX_ROUTING_LAYER) eq [dict get $target top_layer]}] \
@@ -56,13 +56,12 @@ if {[dict exists $target utilization]} {
   # utilization at the floorplan, scan flops included, taps not yet placed
   set floorplan [odb::dbDatabase_create]
   odb::read_db $floorplan $::env(RESULTS_DIR)/2_1_floorplan.odb
-  set block [[$floorplan getChip] getBlock]
   set area 0
-  foreach inst [$block getInsts] {
+  foreach inst [[[$floorplan getChip] getBlock] getInsts] {
     set master [$inst getMaster]
     set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   }
-  set core [$block getCoreArea]
+  set core [[[$floorplan getChip] getBlock] getCoreArea]
   set utilization [expr {100.0 * $area / ([microns [$core dx]] * [microns [$core dy]])}]
   check "utilization at the floorplan" [expr {abs($utilization - $wanted) <= 1.0}] \
     [format "%.1f%%, expected %d%% within 1%%" $utilization $wanted]
@@ -70,7 +69,6 @@ if {[dict exists $target utilization]} {
 }
 
 # the placed design
-read_db $::env(RESULTS_DIR)/3_place.odb
 set block [ord::get_db_block]
 set die [$block getDieArea]
 lassign [box_microns $die] die_west die_south die_east die_north

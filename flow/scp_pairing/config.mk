@@ -1,0 +1,34 @@
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+export DESIGN_NAME = scp_pairing
+export DESIGN_NICKNAME = scp_pairing
+
+# synthesis
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/scp_pairing*.sv)) \
+                       $(PROJECT_DIR)/rtl/scp_sram_256x128.sv \
+                       $(PROJECT_DIR)/rtl/scp_reset_pipeline.sv
+export SDC_FILE = $(PROJECT_DIR)/constraints/scp_pairing_flow.sdc
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# floorplan
+export CORE_UTILIZATION = 52
+# as tall as the lane block, two lanes and the center channel
+export CORE_ASPECT_RATIO = 2.96
+export CORE_MARGIN = 1.08
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pairing_macros.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/partition_pdn.tcl
+
+# pins
+export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pairing_pins.tcl
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+# the chain inputs need every M4 track of their window
+export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
+
+# placement
+export PLACE_DENSITY = 0.60
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5

@@ -1,0 +1,39 @@
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+export DESIGN_NAME = scp_top
+export DESIGN_NICKNAME = scp_top
+
+# hardened partitions, from their own runs
+FLOW_BUILD_DIR ?= $(PROJECT_DIR)/build/flow
+export PARTITIONS = scp_lane scp_pairing
+PARTITION_VIEWS = $(foreach partition,$(PARTITIONS),$(FLOW_BUILD_DIR)/$(partition)/results/$(partition))
+
+# synthesis
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/scp_*.sv))
+export SYNTH_BLACKBOXES = $(PARTITIONS)
+export SYNTH_CANONICALIZE_TCL = $(FLOW_SCRIPTS)/top_blackboxes.tcl
+# the front end elaborates a black box's body too, so the SRAMs must be known
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+export SDC_FILE = $(PROJECT_DIR)/constraints/scp_top_flow.sdc
+export ADDITIONAL_LEFS = $(addsuffix .lef,$(PARTITION_VIEWS))
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(addsuffix _slow.lib,$(PARTITION_VIEWS))
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(addsuffix _fast.lib,$(PARTITION_VIEWS))
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/top_floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_partitions.tcl
+export MACRO_PLACE_HALO = 0 0
+export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
+
+# pins
+export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_pins.tcl
+export IO_PLACER_H = M6
+export IO_PLACER_V = M7
+
+# placement
+export PLACE_DENSITY = 0.60
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,30 @@
+# supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# The channels get rails and M5 straps as in the partitions. M8 and M9 carry
+# the mesh that the bumps feed, and M6 and M7 stay free for the buses and the
+# clock tree apart from the via stacks down to M5.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.4 -pitch 20.0 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch 20.0 -offset 4.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# the mesh reaches each partition's M5 supply straps through via stacks
+set partitions {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend partitions [[$inst getMaster] getName]
+  }
+}
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells [lsort -unique $partitions] \
+  -halo {0.0 0.0 0.0 0.0}
+add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch {0.078 0.078}
