@@ -525,7 +525,10 @@ takes hold over the first edges. From the sixth ``clk`` edge after the first
 edge at which ``rst_n`` is sampled low, and until the initial credits,
 ``hit_credit`` is low and ``hit_valid`` is ignored. From that edge on,
 ``pair_valid`` is low until the first record after the reset, and the counters
-read zero. Pairs in flight are lost without records.
+read zero. Pairs in flight are lost. Records that leave before that edge
+are correct, but a pair whose records are cut short by the reset has no
+end-of-pair record, so a receiver discards the records of any pair that has
+no end-of-pair record when it sees ``rst_n``.
 
 From the second ``axi_clk`` edge at which ``s_axi_aresetn`` is sampled low
 and while it stays low, ``s_axi_awready``, ``s_axi_wready``,

@@ -554,6 +554,10 @@ module scp_tb;
 
   // pair output state
   pair_item by_tag[int];
+  // pairs whose records may still leave while rst_n takes hold
+  pair_item draining[int];
+  localparam int CORE_RESET_EDGES = 6;
+  localparam int AXI_RESET_EDGES = 2;
   int open_tag = -1;
   bit last_valid = 1'b0;
   bit last_ready = 1'b0;
@@ -588,8 +592,12 @@ module scp_tb;
   function automatic void clear_core_state();
     int tags[$];
     foreach (by_tag[t]) tags.push_back(t);
+    draining.delete();
     foreach (tags[i]) begin
-      if (by_tag[tags[i]].beats_sent > 0 || by_tag[tags[i]].beats_driven > 0) by_tag.delete(tags[i]);
+      if (by_tag[tags[i]].beats_sent > 0 || by_tag[tags[i]].beats_driven > 0) begin
+        draining[tags[i]] = by_tag[tags[i]];
+        by_tag.delete(tags[i]);
+      end
     end
     while (seeder_queue.size() > 0 && seeder_queue[0].beats_driven > 0) void'(seeder_queue.pop_front());
     inflight_pair.delete();
@@ -660,7 +668,7 @@ module scp_tb;
     bit strict;
 
     if (!rst_n) begin
-      if (core_judged && core_mid_run && cycle > core_low_edge && hit_credit !== 1'b0) begin
+      if (core_judged && core_mid_run && cycle > core_low_edge + CORE_RESET_EDGES && hit_credit !== 1'b0) begin
         fail($sformatf("hit_credit high while rst_n is low, %0d edges after it was first sampled low",
                        cycle - core_low_edge));
       end
@@ -748,6 +756,22 @@ module scp_tb;
       fail($sformatf("record of pair %02x inside the records of pair %02x", tag, open_tag));
     end
     pair = by_tag.exists(tag) ? by_tag[tag] : null;
+    if (pair == null && draining.exists(tag)) begin
+      pair = draining[tag];
+      if (record[127:126] == 2'd2) begin
+        draining.delete(tag);
+        open_tag = -1;
+      end else begin
+        open_tag = tag;
+      end
+      if (!pair.broken && (pair.received >= pair.expected0.size() || pair.expected0[pair.received] != record)
+          && !(pair.alive[1] && pair.received < pair.expected1.size() && pair.expected1[pair.received] == record)) begin
+        fail($sformatf("pair %02x record %0d during reset: got %s", tag, pair.received, describe(record)));
+        pair.broken = 1'b1;
+      end
+      pair.received++;
+      return;
+    end
     if (pair == null) begin
       fail($sformatf("record for no pair in flight: %s", describe(record)));
       open_tag = record[127:126] == 2'd2 ? -1 : tag;
@@ -797,7 +821,7 @@ module scp_tb;
       fail("pair_valid unknown after reset");
       return;
     end
-    if ((core_in_reset && cycle > core_low_edge) || cycle == core_release) begin
+    if ((core_in_reset && cycle > core_low_edge + CORE_RESET_EDGES) || cycle == core_release) begin
       if (pair_valid) begin
         fail($sformatf("pair_valid high while rst_n is low, %0d edges after it was first sampled low",
                        cycle - core_low_edge));
@@ -805,7 +829,7 @@ module scp_tb;
       last_valid = 1'b0;
       return;
     end
-    if (last_valid && !last_ready && !(core_in_reset && cycle > core_low_edge)) begin
+    if (last_valid && !last_ready && !(core_in_reset && cycle > core_low_edge + CORE_RESET_EDGES)) begin
       if (!pair_valid) fail("pair_valid dropped before pair_ready");
       else if (pair_data !== last_data) fail("pair_data changed while waiting for pair_ready");
     end
@@ -936,7 +960,7 @@ module scp_tb;
     axi_previous_data = data_outputs;
     axi_previous_judged = axi_judged;
 
-    if (axi_in_reset && axi_judged && cycle > axi_reset_first) begin
+    if (axi_in_reset && axi_judged && cycle > axi_reset_first + AXI_RESET_EDGES) begin
       if (outputs[6:2] !== 5'b0) begin
         fail($sformatf("register port ready or valid %b high while s_axi_aresetn is low, %0d edges after it was first sampled low",
                        outputs[6:2], cycle - axi_reset_first));
@@ -1079,6 +1103,11 @@ module scp_tb;
     monitor_hits();
     monitor_pairs();
     if (core_in_reset && cycle == core_low_edge) clear_core_state();
+    if (core_in_reset && cycle == core_low_edge + CORE_RESET_EDGES) begin
+      // a pair cut short by the reset ends without its end-of-pair record
+      draining.delete();
+      open_tag = -1;
+    end
     pairs_in_history[(cycle - 1) % HISTORY] = pairs_in_count;
     pairs_out_history[cycle % HISTORY] = pairs_out_count;
     monitor_axi();

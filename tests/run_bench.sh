@@ -28,7 +28,7 @@ fi
 # build, unless REUSE=1 asks for the last one
 sources=("$design"/*.sv "$repo"/sim/*.sv "$models"/*.sv "$repo"/tb/scp_tb.sv)
 if [ "${REUSE:-0}" != 1 ]; then
-  verilator --binary --timing -j 2 --top-module scp_tb --timescale 1ns/1ps \
+  verilator --binary --timing -j "${JOBS:-2}" --top-module scp_tb --timescale 1ns/1ps \
     -Mdir "$build/obj" -o scp_tb "${sources[@]}" > "$build/build.log" 2>&1 || {
     tail -40 "$build/build.log"
     exit 1
