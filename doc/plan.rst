@@ -201,6 +201,54 @@ chain index of ``M0`` (mate 0) and ``M1`` (mate 1). ``chain_ready`` of a lane
 is low while its slot still holds an earlier pair, and while a comparator read
 or another lane's write holds the memory that the transfer needs.
 
+Size
+----
+
+The cells of every level were counted at the first synthesis of the flow
+(Yosys and ABC on the ASAP7 libraries at the slow corner, before placement,
+buffers included).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Cell area (um2)
+     - Instances
+     - Cells in the block
+   * - ``scp_lane``
+     - 21,224
+     - 2,686
+     - 4
+     - 84,896
+   * - ``scp_pairing``, 8 comparators
+     - 33,460
+     - 4,323
+     - 1
+     - 33,460
+   * - ``scp_pairing``, 4 comparators
+     - 26,429
+     - 3,465
+     - 1
+     - 26,429
+   * - ``scp_top``, own logic
+     - 9,448
+     - 1,390
+     - 1
+     - 9,448
+
+At 8 comparators the block has 127,804 cells. ``PAIR_COMPARATORS`` is set to
+4, the value nearest the estimate of 111,000 cells, which gives 120,773. Four
+comparators keep the workload at one pair every 32 cycles: at 8 chains per
+mate ``M0`` is busy 8 + 8 × 2 = 24 cycles per pair, and the partition alone
+finishes a pair every 29.6 cycles with all lanes sending. The total stays 9%
+above the estimate, so the planned size is corrected to 121,000 cells. The
+difference lies in storage that the function needs and that the estimate did
+not count: each lane holds two chain FIFOs and the prefetch streams of both
+merge loops, and the pairing partition an output buffer of eight records and
+the mate-1 register bank. ASAP7 has no flip-flop with an enable, so every
+held register also costs a multiplexer.
+
 Partition budgets
 -----------------
 

@@ -1,5 +1,5 @@
 module scp_pairing #(
-  parameter int PAIR_COMPARATORS = 8
+  parameter int PAIR_COMPARATORS = 4
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -21,7 +21,8 @@ module scp_pairing #(
   localparam int ENTRY_BITS = $clog2(PAIR_COMPARATORS);
   localparam int SIZE_BITS = $clog2(PAIR_COMPARATORS + 1);
 
-  // one record per cycle would need ten entries, the loop from a decision to the credit of its record; eight keep up with the pair rate
+  // eight records keep up with the pair rate; a record in every cycle would need ten,
+  // the loop from an issue decision to the credit of its record
   localparam int RECORD_BUFFER = 8;
 
   assign scan_out = 2'b00;

@@ -96,9 +96,8 @@ module scp_pairing_compare #(
   // insert sizes, the streamed mate-0 chain against each bank entry and against the previous partner
   logic [COMPARATORS-1:0]       enable3;
   logic [COMPARATORS-1:0]       enable4;
-  logic [COMPARATORS-1:0][15:0] insert_low;
-  logic [COMPARATORS-1:0]       insert_short;
-  logic [15:0]                  previous_insert_low;
+  logic [COMPARATORS-1:0][31:0] insert;
+  logic [31:0]                  previous_insert4;
   logic [COMPARATORS-1:0]       operand_strand;
   logic [COMPARATORS-1:0][31:0] operand_start;
   logic [COMPARATORS-1:0][31:0] operand_end;
@@ -119,8 +118,7 @@ module scp_pairing_compare #(
       .end0(word_end(mate0_word)),
       .start1(operand_start[k]),
       .end1(operand_end[k]),
-      .insert_low(insert_low[k]),
-      .insert_short(insert_short[k])
+      .insert(insert[k])
     );
   end
 
@@ -130,8 +128,7 @@ module scp_pairing_compare #(
     .end0(word_end(mate0_word)),
     .start1(word_start(mate1_word)),
     .end1(word_end(mate1_word)),
-    .insert_low(previous_insert_low),
-    .insert_short()
+    .insert(previous_insert4)
   );
 
   always_ff @(posedge clk) begin
@@ -157,7 +154,7 @@ module scp_pairing_compare #(
     previous3 <= mate1_word;
     previous4 <= previous3;
     previous5 <= previous4;
-    previous_insert5 <= previous_insert_low;
+    previous_insert5 <= previous_insert4[15:0];
   end
 
   // window and orientation check
@@ -166,14 +163,16 @@ module scp_pairing_compare #(
   logic [COMPARATORS-1:0]       compatible5;
   logic [COMPARATORS-1:0][15:0] insert5;
 
-  assign insert_min4 = slot_insert_min[stage_slot[4]];
-  assign insert_max4 = slot_insert_max[stage_slot[4]];
+  always_ff @(posedge clk) begin
+    insert_min4 <= slot_insert_min[stage_slot[3]];
+    insert_max4 <= slot_insert_max[stage_slot[3]];
+  end
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < COMPARATORS; k++) begin
-      compatible5[k] <= enable4[k] & insert_short[k] & insert_low[k] >= insert_min4 & insert_low[k] <= insert_max4;
+      compatible5[k] <= enable4[k] & insert[k][31:16] == 16'd0 & insert[k][15:0] >= insert_min4 & insert[k][15:0] <= insert_max4;
+      insert5[k] <= insert[k][15:0];
     end
-    insert5 <= insert_low;
   end
 
   // best partner of the group: highest score, then lowest index
