@@ -29,8 +29,12 @@ lane-synth pairing-synth top-synth: %-synth:
 	cp -p $(BUILD_DIR)/scp_$*/results/1_2_yosys.v $(BUILD_DIR)/scp_$*/results/1_synth.v
 
 .PHONY: lane-floorplan pairing-floorplan top-floorplan
-lane-floorplan pairing-floorplan: %-floorplan: %-synth
-	$(call orfs,scp_$*) floorplan
+lane-floorplan: lane-synth
+	$(call orfs,scp_lane) floorplan
+
+# the pairing partition takes the lane block's height
+pairing-floorplan: pairing-synth lane-abstract
+	$(call orfs,scp_pairing) floorplan
 
 top-floorplan: top-synth lane-abstract pairing-abstract
 	$(call orfs,scp_top) floorplan

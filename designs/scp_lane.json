@@ -63,5 +63,10 @@
   "macros": [
     "fakeram7_128x64"
   ],
-  "flow": null
+  "flow": {
+    "config": "flow/scp_lane/config.mk",
+    "sdc": [
+      "constraints/scp_lane_flow.sdc"
+    ]
+  }
 }

@@ -63,5 +63,10 @@
   "macros": [
     "fakeram_256x128"
   ],
-  "flow": null
+  "flow": {
+    "config": "flow/scp_pairing/config.mk",
+    "sdc": [
+      "constraints/scp_pairing_flow.sdc"
+    ]
+  }
 }

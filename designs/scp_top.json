@@ -64,5 +64,10 @@
     "fakeram7_128x64",
     "fakeram_256x128"
   ],
-  "flow": null
+  "flow": {
+    "config": "flow/scp_top/config.mk",
+    "sdc": [
+      "constraints/scp_top_flow.sdc"
+    ]
+  }
 }

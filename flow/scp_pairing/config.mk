@@ -11,10 +11,11 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/scp_pairing_flow.sdc
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 
-# floorplan
+# floorplan, as tall as the lane block at the top
+FLOW_BUILD_DIR ?= $(PROJECT_DIR)/build/flow
+export LANE_ABSTRACT = $(FLOW_BUILD_DIR)/scp_lane/results/scp_lane.lef
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/pairing_floorplan.tcl
 export CORE_UTILIZATION = 52
-# as tall as the lane block, two lanes and the center channel
-export CORE_ASPECT_RATIO = 2.96
 export CORE_MARGIN = 1.08
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pairing_macros.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/partition_pdn.tcl

@@ -5,7 +5,6 @@
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set west [ord::dbu_to_microns [$die xMin]]
-set east [ord::dbu_to_microns [$die xMax]]
 set middle [ord::dbu_to_microns [expr {([$die yMin] + [$die yMax]) / 2}]]
 set window 40.0
 set outlet 12.0

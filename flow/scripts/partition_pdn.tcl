@@ -6,8 +6,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # The partition's grid ends on M5, whose straps are its supply pins for the
 # top. The M3 straps lie halfway between the M5 straps and tie the rails
-# together there; M3 and M5 run the same way, and a direct connection would
-# lay M4 along the whole strap and block the horizontal routing.
+# together there. They join M5 only through the rails, because M3 and M5 run
+# the same way and a direct connection would lay M4 along the whole strap,
+# which blocks the horizontal routing.
 define_pdn_grid -name core -voltage_domains CORE -pins M5
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins

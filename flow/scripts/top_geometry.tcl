@@ -4,6 +4,20 @@
 # the full height of that block in the east. The west, south and center
 # channels are at most 12 um wide. Partition corners lie on a 0.432 um grid in
 # x and a 2.16 um grid in y, where sites, rows and the M4 and M5 tracks meet.
+set ::x_grid 0.432
+set ::y_grid 2.16
+set ::channel 12.0
+set ::south_y [expr {floor($::channel / $::y_grid) * $::y_grid}]
+
+proc north_lane_y {lane_height} {
+  return [expr {floor(($::south_y + $lane_height + $::channel) / $::y_grid) * $::y_grid}]
+}
+
+# the pairing partition is given this height in its own floorplan
+proc lane_block_height {lane_height} {
+  return [expr {[north_lane_y $lane_height] + $lane_height - $::south_y}]
+}
+
 proc top_geometry {} {
   set db [ord::get_db]
   set lane [$db findMaster scp_lane]
@@ -12,35 +26,30 @@ proc top_geometry {} {
   set lane_height [ord::dbu_to_microns [$lane getHeight]]
   set pairing_width [ord::dbu_to_microns [$pairing getWidth]]
   set pairing_height [ord::dbu_to_microns [$pairing getHeight]]
-
-  set x_grid 0.432
-  set y_grid 2.16
-  set channel 12.0
   set lane_gap 4.0
   set pairing_gap 8.0
   set margin 1.08
 
-  set west_x [expr {floor($channel / $x_grid) * $x_grid}]
-  set east_x [expr {ceil(($west_x + $lane_width + $lane_gap) / $x_grid) * $x_grid}]
-  set south_y [expr {floor($channel / $y_grid) * $y_grid}]
-  set north_y [expr {floor(($south_y + $lane_height + $channel) / $y_grid) * $y_grid}]
-  set lanes_top [expr {$north_y + $lane_height}]
+  set west_x [expr {floor($::channel / $::x_grid) * $::x_grid}]
+  set east_x [expr {ceil(($west_x + $lane_width + $lane_gap) / $::x_grid) * $::x_grid}]
+  set north_y [north_lane_y $lane_height]
+  set pairing_x [expr {ceil(($east_x + $lane_width + $pairing_gap) / $::x_grid) * $::x_grid}]
 
-  set pairing_x [expr {ceil(($east_x + $lane_width + $pairing_gap) / $x_grid) * $x_grid}]
-  set pairing_y [expr {round(($south_y + $lanes_top - $pairing_height) / 2 / $y_grid) * $y_grid}]
-  set pairing_y [expr {max($pairing_y, $south_y)}]
-
-  set die_width [expr {ceil(($pairing_x + $pairing_width + 4 * $margin) / $x_grid) * $x_grid}]
-  set die_height [expr {ceil((max($lanes_top, $pairing_y + $pairing_height) + $margin) / $y_grid) * $y_grid}]
+  # The core ends on the first row boundary above the partitions, which leaves
+  # no strip above them that is too narrow for the grid.
+  set top [expr {max($north_y + $lane_height, $::south_y + $pairing_height)}]
+  set top [expr {$margin + ceil(($top - $margin) / 0.27 - 1e-6) * 0.27}]
+  set die_width [expr {ceil(($pairing_x + $pairing_width + 4 * $margin) / $::x_grid) * $::x_grid}]
+  set die_height [expr {$top + $margin}]
 
   return [dict create \
     die [list 0 0 $die_width $die_height] \
-    core [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]] \
+    core [list $margin $margin [expr {$die_width - $margin}] $top] \
     u_lane0 [list $west_x $north_y MX] \
     u_lane1 [list $east_x $north_y MX] \
-    u_lane2 [list $west_x $south_y R0] \
-    u_lane3 [list $east_x $south_y R0] \
-    u_pairing [list $pairing_x $pairing_y R0] \
+    u_lane2 [list $west_x $::south_y R0] \
+    u_lane3 [list $east_x $::south_y R0] \
+    u_pairing [list $pairing_x $::south_y R0] \
     clock_x [expr {($west_x + $east_x + $lane_width) / 2}] \
-    pair_y [expr {$pairing_y + $pairing_height / 2}]]
+    pair_y [expr {$::south_y + $pairing_height / 2}]]
 }

@@ -7,7 +7,7 @@ set_clock_latency -source 0 [all_clocks]
 # slow clock-to-output delays.
 set corner [lindex $::env(CORNERS) 0]
 set model $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
-write_timing_model -scene $corner $model
+write_timing_model -scene $corner -library_name $::env(DESIGN_NAME)_$corner $model
 write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
 
 # Before the tree is built, the model takes the unbuffered clock net, some
