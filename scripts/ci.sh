@@ -7,7 +7,8 @@ export TMPDIR=/tmp
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 export PDK_ROOT=${PDK_ROOT:-/opt/pdk}
 export TERM=${TERM:-xterm}
-jobs=${CI_CORES:-8}
+jobs=${CI_CORES:-3}
+mkdir -p build/ci
 passed=0
 failed=0
 failures=()
@@ -55,10 +56,13 @@ step tools bash scripts/install_tools.sh
 # reference model
 step model python3 -m unittest discover -s model -v
 
-# function at every level
-step lane_function signoff_only scp_lane lock,design,bench,mutants
-step pairing_function signoff_only scp_pairing lock,design,bench,mutants
-step top_function signoff_only scp_top lock,design,bench,mutants
+# function at every level, side by side with the flow
+signoff_only scp_lane lock,design,bench,mutants > build/ci/function_lane.log 2>&1 &
+lane_job=$!
+signoff_only scp_pairing lock,design,bench,mutants > build/ci/function_pairing.log 2>&1 &
+pairing_job=$!
+signoff_only scp_top lock,design,bench,mutants > build/ci/function_top.log 2>&1 &
+top_job=$!
 
 # lane through global placement, synthesis of the other levels
 step lane_place make -s lane-place NUM_CORES="$jobs"
@@ -69,6 +73,14 @@ step top_synth make -s top-synth NUM_CORES="$jobs"
 step lane_early signoff_early scp_lane build/flow/scp_lane/results/3_place.odb
 step pairing_early signoff_early scp_pairing build/flow/scp_pairing/results/1_synth.v
 step top_early signoff_early scp_top build/flow/scp_top/results/1_synth.v
+
+# function results
+step lane_function wait $lane_job
+step pairing_function wait $pairing_job
+step top_function wait $top_job
+for level in lane pairing top; do
+  tail -n 40 build/ci/function_$level.log
+done
 
 # floorplan and scan targets
 step floorplan_check make -s check-floorplan LEVEL=scp_lane

@@ -40,7 +40,7 @@ output carries them.
 ## Targets
 
 Figures after placement are from the run recorded in
-`runs/first_placement.rst` at commit FIGURE_COMMIT, with the placer's parasitic
+`runs/first_placement.rst` at commit 0ab0cd1, with the placer's parasitic
 estimate. Bench figures are from `signoff run --only lock,design,bench,mutants`
 at the same commit.
 
