@@ -308,3 +308,98 @@ for the short wire and port buffer in the top. In shift mode every port has
      - every port but ``clk``
      - 4000, 0
      - 4000, −20
+
+Floorplan
+---------
+
+Each partition's core follows from its cell and macro area at its
+utilization, and the top's die from the partitions and the channels between
+them. The figures are those of the first placement (``runs/first_placement.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Cell area (um2)
+     - Macro area (um2)
+     - Utilization
+   * - ``scp_lane``
+     - 99.2 × 99.2
+     - 2,889
+     - 2,167
+     - 53.8% (target 54%)
+   * - ``scp_pairing``
+     - 63.9 × 209.4
+     - 3,832
+     - 2,809
+     - 51.9% (target 52%)
+   * - ``scp_top``
+     - 290.7 × 221.4
+     - 1,601
+     - partitions
+     -
+
+The four lanes form a 2 by 2 block in the west. The north lanes are mirrored
+copies (MX), so every lane's pins lie on its edge that faces the center
+channel, on M5, with the clock pin at the middle of that edge. Within a lane
+the memories of mate 0 and the intake memory ``I0`` form the west column
+(mirrored, pins facing east) and those of mate 1 and ``I1`` the east column,
+flush with the core edges and ordered B, A, I from the channel side outwards,
+6.48 um apart. The pairing partition takes the lanes' full height on the
+east, with ``M0`` and ``M1`` flush with its east edge above and below the pair
+output pins, and its 531 chain and control pins in a window of about 40 um on
+its west edge, centred on the center channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Width (um)
+     - Holds
+   * - west
+     - 11.66
+     - hit input registers, input buffer, distributor, credit register
+   * - center
+     - 10.96
+     - hit bus, chain buses, H-tree trunk and branches
+   * - south
+     - 10.80
+     - register port, clock gate, reset registers, scan ports
+   * - between the lane columns
+     - 4.05
+     - repeaters
+   * - lanes to pairing
+     - 8.36
+     - chain bus repeaters
+
+The die is 1.31 times as wide as tall, against about 1.2 in the first
+estimate, because the pairing partition came out wider than estimated. Top
+pins lie on M6 on the west (hit port) and east (pair output) edges and on M7
+on the south edge.
+
+Clocking
+--------
+
+``clk`` enters on the south edge. The H-tree, a script of the top's flow, will
+run its trunk up the middle of the lane block to the center channel and two
+symmetric branches west and east along it, each driving the taps of the two
+lanes across the channel. The pairing tap hangs off the east branch and is
+padded to the lanes' arrival. The top's own registers and the clock gate of
+``axi_clk`` hang off the trunk on sub-trees delayed to the partitions'
+register arrival. Each partition builds its own tree from its tap. The tree is
+not built yet; its targets are a tap spread of 20 ps at SS and FF, an
+insertion delay of at most 595 ps (714 ps through the clock gate) and a
+register skew of at most 100 ps across the levels.
+
+Power
+-----
+
+Each partition has M1 and M2 rails, M5 straps every 5.4 um, which are also
+its supply pins and reach the memories' M4 supply pins, and M3 straps halfway
+between them that join M5 through the rails. The top has rails and M5 straps
+in the channels, an M8 and M9 mesh of 1.6 um straps every 20 um, and via stacks
+from M8 down to the partitions' M5 pins. The static IR-drop limit of 3% per
+rail is shared as 1.0% inside each partition and 2.0% in the top, because the
+drops of the levels add. The bump array that feeds the mesh, and with it the
+power sources for the drop analysis, is not placed yet.

@@ -37,6 +37,12 @@ pairing partition's lane write arbitration and schedule. The read extents of a
 chain record reach no output of the block, because no record at the pair
 output carries them.
 
+The locked planned sizes of the sign-off configuration (40,000 cells for
+each partition and 22,000 for the top) are twice the specification's
+estimates (20,000 for a lane, 20,000 for the pairing partition and 11,000 for
+the top's own logic). Sizes here are compared with the specification's
+estimates, corrected in `doc/plan.rst`, Size.
+
 ## Targets
 
 Figures after placement are from the run recorded in
