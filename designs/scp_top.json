@@ -62,7 +62,9 @@
   },
   "macros": [
     "fakeram7_128x64",
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "scp_lane",
+    "scp_pairing"
   ],
   "flow": {
     "config": "flow/scp_top/config.mk",

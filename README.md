@@ -107,3 +107,9 @@ The test command is `scripts/ci.sh` (`.ci/run` calls it). It runs the
 reference model's tests, `signoff run --only lock,design,bench,mutants` at every
 level, the lane's flow through placement, synthesis of the other levels,
 `signoff run --early` at every level and the floorplan and scan check.
+
+A CI run on a clean checkout took about 40 minutes on 15 cores: the three
+function checks (about 15 minutes of bench and 17 to 22 minutes of mutants
+each) run beside the lane's placement (13 minutes). The early check of the top
+runs on its synthesized netlist without the partitions' timing views, so paths
+into and out of the partitions are not judged there.
