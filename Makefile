@@ -58,3 +58,7 @@ check-floorplan:
 .PHONY: clean-lane clean-pairing clean-top
 clean-lane clean-pairing clean-top: clean-%:
 	rm -rf $(BUILD_DIR)/scp_$*
+
+-include flow/top.mk
+-include flow/checks.mk
+-include flow/sim.mk

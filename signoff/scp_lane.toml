@@ -1,4 +1,4 @@
-include = "signoff/scp_lane.limits.toml"
+include = ["signoff/scp_lane.limits.toml", "signoff/scp_lane.bench.toml"]
 design = "designs/scp_lane.json"
 
 [[macro]]

@@ -1,4 +1,4 @@
-include = "signoff/scp_pairing.limits.toml"
+include = ["signoff/scp_pairing.limits.toml", "signoff/scp_pairing.bench.toml"]
 design = "designs/scp_pairing.json"
 
 [[macro]]

@@ -1,4 +1,4 @@
-include = "signoff/scp_top.limits.toml"
+include = ["signoff/scp_top.limits.toml", "signoff/scp_top.bench.toml"]
 design = "designs/scp_top.json"
 
 [[macro]]
