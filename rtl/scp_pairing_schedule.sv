@@ -203,6 +203,7 @@ module scp_pairing_schedule #(
       half_state <= {HALF_FREE, HALF_FREE};
       fill_half <= 1'b0;
       job_open <= 1'b0;
+      job_base <= '0;
       job_first <= '0;
       use_half <= 1'b0;
       phase <= PHASE_IDLE;
