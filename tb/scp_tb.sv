@@ -31,6 +31,7 @@ module scp_tb;
   localparam int KIND_WORKLOAD = 0;
   localparam int KIND_RANDOM = 1;
   localparam int KIND_PAIRING16 = 2;
+  localparam int KIND_SHAPED = 3;
 
   // ports
   logic clk = 1'b0;
@@ -199,6 +200,7 @@ module scp_tb;
   int cycle = 0;
   int errors = 0;
   int max_cycles = 60000;
+  bit trace = 1'b0;
   bit finishing = 1'b0;
   event sampled;
 
@@ -703,6 +705,7 @@ module scp_tb;
       end
       return;
     end
+    if (hit_credit && trace) $display("TRACE %0d credit", cycle);
     if (hit_credit) begin
       if (inflight_pair.size() == 0) begin
         fail("credit returned without a beat in the block");
@@ -833,6 +836,7 @@ module scp_tb;
       if (!pair_valid) fail("pair_valid dropped before pair_ready");
       else if (pair_data !== last_data) fail("pair_data changed while waiting for pair_ready");
     end
+    if (pair_valid && pair_ready && trace) $display("TRACE %0d record %032x", cycle, pair_data);
     if (pair_valid && pair_ready) receive_record(pair_data);
     last_valid = pair_valid;
     last_ready = pair_ready;
@@ -1480,10 +1484,70 @@ module scp_tb;
     return pair;
   endfunction
 
+  // 32 hits per mate in eight chains, or in one, arriving in a chosen order
+  function automatic pair_item shaped_pair(int shape);
+    pair_item pair;
+    longint base;
+    longint diagonal[8];
+    int strand[8];
+    int chain;
+    int position;
+    int offset;
+    logic [63:0] hit;
+    pair = new();
+    base = longint'(below(1 << 30)) + 64'd1_000_000;
+    for (int c = 0; c < 8; c++) begin
+      diagonal[c] = base + longint'(c) * 64'd50_000;
+      strand[c] = shape == 6 ? c % 2 : below(2);
+    end
+    for (int mate = 0; mate < 2; mate++) begin
+      for (int k = 0; k < 32; k++) begin
+        case (shape)
+          0: begin
+            chain = k / 4;
+            position = k % 4;
+          end
+          1: begin
+            chain = 7 - k / 4;
+            position = 3 - k % 4;
+          end
+          2: begin
+            chain = 0;
+            position = k;
+          end
+          3, 6: begin
+            chain = k % 8;
+            position = k / 8;
+          end
+          4: begin
+            chain = k / 4;
+            position = 3 - k % 4;
+          end
+          5: begin
+            chain = below(8);
+            position = below(4);
+          end
+          default: begin
+            chain = 7 - k % 8;
+            position = 3 - k / 8;
+          end
+        endcase
+        offset = 10 + position;
+        hit = make_hit(diagonal[chain] + longint'(mate) * 64'd400 + longint'(3 * position) + longint'(offset), offset,
+                       between(12, 32), mate == 0 ? strand[chain] : 1 - strand[chain], 1'b0);
+        if (mate == 0) pair.hits0.push_back(hit);
+        else pair.hits1.push_back(hit);
+      end
+    end
+    pair.slot_mode = 0;
+    return pair;
+  endfunction
+
   function automatic pair_item pair_of(int kind);
     case (kind)
       KIND_WORKLOAD: return structured_pair(32, 8);
       KIND_PAIRING16: return structured_pair(32, 16);
+      KIND_SHAPED: return shaped_pair(below(8));
       default: return random_pair(48);
     endcase
   endfunction
@@ -1680,13 +1744,16 @@ module scp_tb;
     wait_quiet();
     rate = real'(pairs[warm + measured].first_sample - pairs[warm].first_sample) / real'(measured);
     $display("FIGURE %s %.2f", figure, rate);
-    if (kind == KIND_WORKLOAD && rate > 32.0) fail($sformatf("%.2f cycles per pair, above 32", rate));
+    if ((kind == KIND_WORKLOAD || kind == KIND_SHAPED) && rate > 32.0) begin
+      fail($sformatf("%.2f cycles per pair, above 32", rate));
+    end
   endtask
 
   task automatic test_workload();
     seeder_loop = 7;
     ready_percent = 100;
     measure_rate(KIND_WORKLOAD, 16, 64, "cycles_per_pair");
+    measure_rate(KIND_SHAPED, 8, 48, "cycles_per_pair_shapes");
     check_quiet_counters();
   endtask
 
@@ -1800,6 +1867,20 @@ module scp_tb;
     pair = new();
     pair.hits0.push_back(make_hit(64'd1000, 0, 20, 0, 1'b0));
     pair.hits1.push_back(make_hit(64'd1300, 0, 20, 0, 1'b0));
+    serial_pair(pair);
+
+    // 100 and 120 hits, so that the last merge pass joins a run of 64 with a shorter run of over 32
+    pair = new();
+    for (int k = 0; k < 50; k++) begin
+      pair.hits0.push_back(make_hit(64'd40_000 * k + 64'd900, 7, 24, k % 4 == 1 ? 1 : 0, 1'b0));
+      pair.hits0.push_back(make_hit(64'd40_000 * k + 64'd911, 12, 21, k % 4 == 1 ? 1 : 0, 1'b0));
+    end
+    for (int k = 0; k < 60; k++) begin
+      pair.hits1.push_back(make_hit(64'd40_000 * k + 64'd1300, 3, 19, k % 4 == 0 ? 0 : 1, 1'b0));
+      pair.hits1.push_back(make_hit(64'd40_000 * k + 64'd1305, 3, 19, k % 4 == 0 ? 0 : 1, 1'b0));
+    end
+    shuffle(pair, 0);
+    shuffle(pair, 1);
     serial_pair(pair);
 
     // 128 hits, 64 chains of two, single-hit beats
@@ -2324,6 +2405,7 @@ module scp_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    trace = $test$plusargs("trace");
     random_state = random_state ^ (64'(seed) * 64'h2545_F491_4F6C_DD1D);
     void'(random64());
     $display("INFO test %s, seed %0d, clk period %.3f ns", test_name, seed, period_ns);
