@@ -19,7 +19,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	FLOW_BUILD_DIR=$(BUILD_DIR) \
 	DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
-run_script = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/$(2) RUN_LOG_NAME_STEM=$(basename $(notdir $(2)))
+run_script = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/$(2) RUN_LOG_NAME_STEM=$(basename $(notdir $(2)))$(3)
 
 .PHONY: synth lane-synth pairing-synth top-synth
 synth: lane-synth pairing-synth top-synth
@@ -33,7 +33,7 @@ lane-floorplan: lane-synth
 	$(call orfs,scp_lane) floorplan
 
 # the pairing partition takes the lane block's height
-pairing-floorplan: pairing-synth lane-abstract
+pairing-floorplan: pairing-synth lane-floorplan
 	$(call orfs,scp_pairing) floorplan
 
 top-floorplan: top-synth lane-abstract pairing-abstract
@@ -45,11 +45,33 @@ lane-place pairing-place top-place: %-place: %-floorplan
 	$(call run_script,scp_$*,flow/scripts/report_placed.tcl)
 	$(call run_script,scp_$*,flow/scripts/save_placed_image.tcl) OR_ARGS=-gui
 
-# one session for each corner
-.PHONY: lane-abstract pairing-abstract
-lane-abstract pairing-abstract: %-abstract: %-place
-	$(call run_script,scp_$*,flow/scripts/write_abstract.tcl) CORNERS=slow
-	$(call run_script,scp_$*,flow/scripts/write_abstract.tcl) CORNERS=fast
+.PHONY: lane-cts pairing-cts
+lane-cts pairing-cts: %-cts: %-place
+	$(call orfs,scp_$*) cts
+
+.PHONY: lane-route pairing-route
+lane-route pairing-route: %-route: %-cts
+	$(call orfs,scp_$*) $(BUILD_DIR)/scp_$*/results/5_2_route.odb
+	$(call run_script,scp_$*,flow/scripts/route_hold.tcl)
+	$(call orfs,scp_$*) route
+
+.PHONY: lane-final pairing-final
+lane-final pairing-final: %-final: %-route
+	$(call orfs,scp_$*) finish
+
+# hand-off views from the routed block, one session for each corner
+.PHONY: lane-views pairing-views lane-abstract pairing-abstract
+lane-views pairing-views: %-views: %-final
+	$(call run_script,scp_$*,flow/scripts/write_views.tcl,_slow) CORNERS=slow
+	$(call run_script,scp_$*,flow/scripts/write_views.tcl,_fast) CORNERS=fast
+
+lane-abstract pairing-abstract: %-abstract: %-views
+
+# steps of a level without their dependencies, such as
+# make steps LEVEL=scp_lane STEPS="do-cts do-route"
+.PHONY: steps
+steps:
+	$(call orfs,$(LEVEL)) $(STEPS)
 
 .PHONY: check-floorplan
 check-floorplan:
@@ -62,3 +84,22 @@ clean-lane clean-pairing clean-top: clean-%:
 -include flow/top.mk
 -include flow/checks.mk
 -include flow/sim.mk
+
+# every level from a clean checkout to its hand-off views, then the sign-off
+# command at every level and the project's own checks; every step runs even
+# when an earlier one fails
+SIGNOFF_LEVELS := scp_lane scp_pairing scp_top
+
+.PHONY: signoff
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory lane-views pairing-views || status=1; \
+	$(MAKE) --no-print-directory top-views || status=1; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(NUM_CORES) > build/signoff_$$level.log 2>&1 || status=1; \
+	  tail -n 1 build/signoff_$$level.log; \
+	done; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory scan-shift || status=1; \
+	$(MAKE) --no-print-directory reset-xprop XPROP_VIEWS="rtl netlist final" || status=1; \
+	exit $$status

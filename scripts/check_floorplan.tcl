@@ -41,7 +41,11 @@ set targets {
 }
 set target [dict get $targets $level]
 
-read_db $::env(RESULTS_DIR)/3_place.odb
+if {[info exists ::env(CHECK_DATABASE)]} {
+  read_db $::env(CHECK_DATABASE)
+} else {
+  read_db $::env(RESULTS_DIR)/3_place.odb
+}
 
 # flow settings
 check "routing layers" \
@@ -115,6 +119,81 @@ check "scan flops" [expr {[llength $plain] == 0 && $scan_flops > 0}] \
   "$scan_flops scan flops, [llength $plain] other storage cells [lrange $plain 0 4]"
 check "scan enable" [expr {[llength $loose] == 0}] \
   "[llength $loose] scan flops without scan_en [lrange $loose 0 4]"
+
+# scan chains, followed from scan_in[k] through buffers to scan_out[k]
+proc chain_successors {net} {
+  set found {}
+  set nets [list $net]
+  set seen {}
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {[dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        lappend found [$bterm getName]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+        lappend found $inst
+      } elseif {[regexp {^(BUF|HB)} $master] && [[$inst getFirstOutput] getNet] ne "NULL"} {
+        lappend nets [[$inst getFirstOutput] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+set chained {}
+set chain_lengths {}
+set chain_faults {}
+if {$level ne "scp_top"} {
+  foreach k {0 1} {
+    set net [[$block findBTerm scan_in\[$k\]] getNet]
+    set length 0
+    set last ""
+    while 1 {
+      set next [chain_successors $net]
+      if {[llength $next] != 1} {
+        lappend chain_faults "chain $k after [expr {$last eq "" ? "scan_in\[$k\]" : [$last getName]}]: [llength $next] successors"
+        break
+      }
+      set next [lindex $next 0]
+      if {[string match scan_out* $next]} {
+        if {$next ne "scan_out\[$k\]"} {
+          lappend chain_faults "chain $k ends on $next"
+        }
+        break
+      }
+      if {[dict exists $chained $next]} {
+        lappend chain_faults "chain $k meets [$next getName] again"
+        break
+      }
+      dict set chained $next $k
+      incr length
+      set last $next
+      set net [[$next findITerm QN] getNet]
+    }
+    lappend chain_lengths $length
+    if {$last ne "" && [regexp {reset_pipeline\.stage\[0\]} [string map {\\ {}} [$last getName]]]} {
+      lappend chain_faults "chain $k ends on the reset pipeline's first stage [$last getName]"
+    }
+  }
+  check "scan chains" [expr {[llength $chain_faults] == 0}] \
+    "flops per chain (inversions) [join $chain_lengths { and }] [lrange $chain_faults 0 2]"
+  check "flops on a chain" [expr {[dict size $chained] == $scan_flops}] \
+    "[dict size $chained] of $scan_flops scan flops"
+  check "chain balance" [expr {abs([lindex $chain_lengths 0] - [lindex $chain_lengths 1]) <= 2}] \
+    "[join $chain_lengths { and }] flops"
+}
 
 # macro keep-outs: no standard cell within the row halo of a macro
 set halo_x $::env(MACRO_ROWS_HALO_X)

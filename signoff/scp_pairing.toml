@@ -1,6 +1,17 @@
 include = ["signoff/scp_pairing.limits.toml", "signoff/scp_pairing.bench.toml"]
 design = "designs/scp_pairing.json"
 
+[files]
+synth = "build/flow/scp_pairing/results/1_2_yosys.v"
+odb = "build/flow/scp_pairing/results/6_final.odb"
+gds = "build/flow/scp_pairing/results/6_final.gds"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "both scan chains are stitched after placement, and scan_out, tied low in the RTL, is driven from the last flop of its chain"
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.sv"]

@@ -1,4 +1,4 @@
-include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+include $(dir $(lastword $(MAKEFILE_LIST)))../partition.mk
 
 export DESIGN_NAME = scp_lane
 export DESIGN_NICKNAME = scp_lane

@@ -1,4 +1,4 @@
-include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+include $(dir $(lastword $(MAKEFILE_LIST)))../partition.mk
 
 export DESIGN_NAME = scp_pairing
 export DESIGN_NICKNAME = scp_pairing
@@ -13,7 +13,7 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 
 # floorplan, as tall as the lane block at the top
 FLOW_BUILD_DIR ?= $(PROJECT_DIR)/build/flow
-export LANE_ABSTRACT = $(FLOW_BUILD_DIR)/scp_lane/results/scp_lane.lef
+export LANE_FLOORPLAN = $(FLOW_BUILD_DIR)/scp_lane/results/2_1_floorplan.odb
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/pairing_floorplan.tcl
 export CORE_UTILIZATION = 52
 export CORE_MARGIN = 1.08

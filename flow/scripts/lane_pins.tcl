@@ -6,6 +6,9 @@ set die [$block getDieArea]
 set middle [ord::dbu_to_microns [expr {([$die xMin] + [$die xMax]) / 2}]]
 set north [ord::dbu_to_microns [$die yMax]]
 
-place_pin -pin_name clk -layer M5 -location [list $middle $north] -pin_size {0.024 0.24}
+# Snapped onto an M5 track inside the die: a pin off the track, half outside,
+# left the router no path for the root net and its double spacing.
+place_pin -pin_name clk -layer M5 -location [list $middle $north] -pin_size {0.024 0.24} \
+  -force_to_die_boundary
 
 set_io_pin_constraint -region top:* -pin_names [get_ports *]

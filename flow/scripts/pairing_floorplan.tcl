@@ -3,9 +3,10 @@ source $::env(FLOW_SCRIPTS)/top_geometry.tcl
 
 # The partition runs the full height of the lane block at the top, so its
 # height follows from the lane's and its width from the utilization.
-set lef [open $::env(LANE_ABSTRACT)]
-regexp {SIZE\s+(\S+)\s+BY\s+(\S+)} [read $lef] -> lane_width lane_height
-close $lef
+set lane [odb::dbDatabase_create]
+odb::read_db $lane $::env(LANE_FLOORPLAN)
+set lane_height [ord::dbu_to_microns [[[[$lane getChip] getBlock] getDieArea] dy]]
+odb::dbDatabase_destroy $lane
 set height [lane_block_height $lane_height]
 
 set area 0

@@ -9,7 +9,9 @@ set middle [ord::dbu_to_microns [expr {([$die yMin] + [$die yMax]) / 2}]]
 set window 40.0
 set outlet 12.0
 
-place_pin -pin_name clk -layer M4 -location [list $west $middle] -pin_size {0.24 0.024}
+# snapped onto an M4 track inside the die, as in the lane
+place_pin -pin_name clk -layer M4 -location [list $west $middle] -pin_size {0.24 0.024} \
+  -force_to_die_boundary
 
 set chain_pins [get_ports {chain_* rst_n scan_*}]
 set_io_pin_constraint -pin_names $chain_pins \
