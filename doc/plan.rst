@@ -381,16 +381,130 @@ on the south edge.
 Clocking
 --------
 
-``clk`` enters on the south edge. The H-tree, a script of the top's flow, will
-run its trunk up the middle of the lane block to the center channel and two
-symmetric branches west and east along it, each driving the taps of the two
-lanes across the channel. The pairing tap hangs off the east branch and is
-padded to the lanes' arrival. The top's own registers and the clock gate of
-``axi_clk`` hang off the trunk on sub-trees delayed to the partitions'
-register arrival. Each partition builds its own tree from its tap. The tree is
-not built yet; its targets are a tap spread of 20 ps at SS and FF, an
-insertion delay of at most 595 ps (714 ps through the clock gate) and a
-register skew of at most 100 ps across the levels.
+``clk`` enters on M7 at the middle of the south edge, below the gap between
+the two lane columns. The H-tree is built by a script of the top's flow ahead
+of the clock tree step, from objects that it finds in the database. A root
+buffer (``BUFx24``) beside the pin drives the trunk, an M7 wire of about
+110 um up the gap between the lane columns to the middle of the lane block,
+where a second ``BUFx24`` drives the two branches west and east along the
+center channel on M6. At the end of each branch a ``BUFx16f`` sits midway
+between the taps of a lane column and drives both across the channel. The
+pairing tap hangs off the end of the east branch through a driver of its
+own, whose size the script chooses from the measured arrivals; where no size
+balances it, pads go in front of the lane branches or of the pairing driver.
+The pairing partition's own tree is about 25 ps longer than a lane's at SS
+and 16 ps at FF, so its tap leads the lanes' taps by up to 8 ps. That keeps
+the five taps within 20 ps and brings the registers of the two levels closer.
+
+The top's own registers lie in the west, south and center channels. A single
+tree over all of them came out with the west channel 100 ps later than the
+center channel, so they hang off the end of the trunk through one root
+buffer for each channel. The registers behind the clock gate have one root
+for each channel behind the gate, and the gate sits beside the driver of its
+enable, whose budget counts from the registers' arrival while the gate is
+clocked early. The tree builder grows a sub-tree on each root and on no other
+net. Each root is then padded with ``BUFx4f`` buffers until its registers'
+mean arrival, averaged over SS and FF, matches that of the partitions'
+registers, which is the tap's arrival plus the partition's clock tree path
+from its Liberty view; the gate's registers are padded in front of the gate
+first. The H-tree and its pads are fixed and kept from repair, and global
+routing keeps every clock net above the leaf level on M6 and M7.
+
+The figures below are measured after the clock tree step, with estimated
+parasitics, and with one corner loaded at a time, because with both the gated
+clock takes the other corner's delays up to its gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - SS
+     - FF
+   * - Tap spread
+     - 20 ps
+     - 14.1 ps
+     - 5.5 ps
+   * - Insertion delay, pin to any register
+     - 595 ps
+     - 336 ps
+     - 215 ps
+   * - Insertion delay through the clock gate
+     - 714 ps
+     - 331 ps
+     - 215 ps
+   * - Register skew across the levels
+     - 100 ps
+     - 29 ps
+     - 25 ps
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop (``SDFH``), swapped in after synthesis.
+Each partition has two chains, from ``scan_in[0]`` to ``scan_out[0]`` and from
+``scan_in[1]`` to ``scan_out[1]``, stitched by placement before detailed
+placement, so that the chains are in the database before the clock tree is
+built. A buffer beside each scan pin joins the pin to its chain; the RTL ties
+``scan_out`` low, and the flow replaces that tie by the last flip-flop of the
+chain. Where the flow separates two flip-flops of a chain by hold buffers,
+these are plain buffers.
+
+``SDFH`` has only ``QN``, so every link runs from ``QN`` to the next
+``SI`` and each flip-flop inverts. The flip-flop at position *i* of a chain,
+counted from 1 at ``scan_in``, holds the bit shifted in *i* cycles earlier,
+inverted *i* − 1 times, and ``scan_out`` gives that bit inverted once per
+flip-flop of the chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chain
+     - Flip-flops (inversions)
+     - ``scan_out`` after that many shifts
+   * - ``scp_lane``
+     - 0
+     - 1,703
+     - ``scan_in[0]`` inverted
+   * - ``scp_lane``
+     - 1
+     - 1,703
+     - ``scan_in[1]`` inverted
+   * - ``scp_pairing``
+     - 0
+     - 2,616
+     - ``scan_in[0]``
+   * - ``scp_pairing``
+     - 1
+     - 2,617
+     - ``scan_in[1]`` inverted
+   * - ``scp_top``
+     - 10
+     - 1,164
+     - ``scan_in[10]``
+   * - ``scp_top``
+     - 11
+     - 1,164 and a lockup latch
+     - ``scan_in[11]``
+
+At the top, ``scan_in[2k+1:2k]`` and ``scan_out[2k+1:2k]`` are the chains of
+lane *k*, and ``scan_in[9:8]`` and ``scan_out[9:8]`` those of the pairing
+partition. Chains 10 and 11 hold the top's own 2,328 flip-flops, stitched after
+placement by a nearest-neighbour walk that starts at each chain's
+``scan_in`` pin. Chain 10 takes 1,164 of the 2,194 flip-flops on ``clk``.
+Chain 11 takes the other 1,030, then a lockup latch (``DLLx1``, open while
+``clk`` is low) and the 134 flip-flops behind the clock gate of ``axi_clk``,
+because the two groups hang off the trunk on different sub-trees. The latch holds the
+last ``clk`` flip-flop's state for half a cycle and does not invert.
+
+The two chains of a partition differ by at most one flip-flop. The second
+stage of the reset pipeline always follows its first stage in the chain, so
+no chain ends on the first stage and that stage feeds nothing outside its
+pipeline. The top's reset pipelines join its chains in the same way. The
+order of each chain is written to ``scan_chains.rpt`` in the partition's
+reports. ``scan_en`` is held at 0 in functional mode; the chains
+shift at 10 ns.
 
 Power
 -----
@@ -398,8 +512,32 @@ Power
 Each partition has M1 and M2 rails, M5 straps every 5.4 um, which are also
 its supply pins and reach the memories' M4 supply pins, and M3 straps halfway
 between them that join M5 through the rails. The top has rails and M5 straps
-in the channels, an M8 and M9 mesh of 1.6 um straps every 20 um, and via stacks
-from M8 down to the partitions' M5 pins. The static IR-drop limit of 3% per
-rail is shared as 1.0% inside each partition and 2.0% in the top, because the
-drops of the levels add. The bump array that feeds the mesh, and with it the
-power sources for the drop analysis, is not placed yet.
+in the channels, a mesh of vertical M9 straps (1.6 um) and horizontal M8
+straps (1.2 um), one pair of each supply every 20 um, and via stacks from M8
+down to the channels' M5 straps and the partitions' M5 pins. The via stacks
+block M6 under every M8 strap, so the M8 straps are the narrower ones, and
+one pair of them runs along the middle of the center channel, which leaves
+M6 free for about 12 um on either side of the channel. The static IR-drop
+limit of 3% per rail is shared as 1.0% inside each partition and 2.0% in the
+top, because the drops of the levels add.
+
+The mesh is fed from above by a bump array on the M9 straps. The bumps of
+each supply lie on a 40 um pitch in both directions: seven VDD bumps in each
+of the rows at y = 20, 60, 100, 140 and 180 um, and seven VSS bumps in each
+of the rows 20 um above them. Each bump is a 16 um pad centred on an M9 strap
+of its own supply (x = 29.08 + 40 k um for VDD, 25.08 + 40 k um for VSS), and
+the drop analysis takes it as five source points along that strap under the
+pad. Those are 35 bumps of each supply, and no point of the core is more than
+about 28 um from a bump of either supply.
+
+The pitch follows from the drop budget. The memories take 84 mW (24 at 3 mW
+and two at 6 mW), and the logic of about 121,000 cells is estimated at a
+further 100 mW, so about 190 mW, or 3 W/mm2 over the die. Each bump then
+serves a 40 by 40 um square and carries about 8 mA. Seen from a bump, the
+straps of one supply form a sheet of about 5 ohm a square along M9 (0.4 ohm a
+square, 1.6 um in 20 um) and 7 ohm a square along M8 (1.2 um in 20 um), about
+6 ohm a square together. A source of 8 um radius that feeds a square of 40 um
+drops I R / (2 pi) ln(20 / 8), about 7 mV or 1.0% of 0.7 V, inside the top's
+2.0%. The via stacks down to M5 add little, because each carries well under a
+milliampere. A 60 um pitch would carry 2.25 times the current per bump over a
+longer path, about 3%, which is more than the top's share.

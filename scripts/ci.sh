@@ -57,11 +57,11 @@ step tools bash scripts/install_tools.sh
 step model python3 -m unittest discover -s model -v
 
 # function at every level, side by side with the flow
-signoff_only scp_lane lock,design,bench,mutants > build/ci/function_lane.log 2>&1 &
+signoff_only scp_lane lock,design,bench,coverage,mutants > build/ci/function_lane.log 2>&1 &
 lane_job=$!
-signoff_only scp_pairing lock,design,bench,mutants > build/ci/function_pairing.log 2>&1 &
+signoff_only scp_pairing lock,design,bench,coverage,mutants > build/ci/function_pairing.log 2>&1 &
 pairing_job=$!
-signoff_only scp_top lock,design,bench,mutants > build/ci/function_top.log 2>&1 &
+signoff_only scp_top lock,design,bench,coverage,mutants > build/ci/function_top.log 2>&1 &
 top_job=$!
 
 # lane through global placement, synthesis of the other levels

@@ -19,6 +19,7 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/scp_top_flow.sdc
 export ADDITIONAL_LEFS = $(addsuffix .lef,$(PARTITION_VIEWS))
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(addsuffix _slow.lib,$(PARTITION_VIEWS))
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(addsuffix _fast.lib,$(PARTITION_VIEWS))
+export ADDITIONAL_GDS = $(foreach partition,$(PARTITIONS),$(FLOW_BUILD_DIR)/$(partition)/results/6_final.gds)
 
 # floorplan
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/top_floorplan.tcl
@@ -31,9 +32,26 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_pins.tcl
 export IO_PLACER_H = M6
 export IO_PLACER_V = M7
 
-# placement
+# placement, then the top's own scan chains
 export PLACE_DENSITY = 0.60
+export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/top_scan.tcl
+
+# clock tree: the H-tree, then the sub-trees of the top's registers; port
+# budgets follow the tree, so the SDC is read again before repair
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_htree.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_SDC_FILE = $(SDC_FILE)
 
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M6
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_grt.tcl
+# The lanes' pin windows leave about 400 units of overflow in the center
+# channel that more rounds do not remove; the detailed router clears it.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+
+# finishing: M8 and M9 get their resistance, and each corner its parasitics
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/top_final.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/top_final_corners.tcl

@@ -11,7 +11,16 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.4 -pitch 20.0 -offset 4.0
+# The via stacks under each M8 strap close M6 to the buses along it, so the
+# M8 straps are narrower than the M9 straps, and one pair is centred on the
+# center channel, which leaves about 12 um of M6 free on either side of it.
+source $::env(FLOW_SCRIPTS)/top_geometry.tcl
+set geometry [top_geometry]
+set lane_height [ord::dbu_to_microns [[[ord::get_db] findMaster scp_lane] getHeight]]
+set channel_middle [expr {([lindex [dict get $geometry u_lane2] 1] + $lane_height + [lindex [dict get $geometry u_lane0] 1]) / 2}]
+set core_bottom [lindex [dict get $geometry core] 1]
+set mesh_offset [expr {fmod($channel_middle - 2.0 - $core_bottom, 20.0)}]
+add_pdn_stripe -grid core -layer M8 -width 1.2 -spacing 2.8 -pitch 20.0 -offset $mesh_offset
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch 20.0 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -10,7 +10,13 @@ set south [ord::dbu_to_microns [$die yMin]]
 set pair_y [dict get $geometry pair_y]
 set outlet 24.0
 
-place_pin -pin_name clk -layer M7 -location [list [dict get $geometry clock_x] $south] \
+# The pin lies inside the die, on the M7 track nearest the middle, where the
+# router can reach it.
+set tracks [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M7]]
+lassign [$tracks getGridPatternX 0] track_origin track_count track_step
+set clock_x [ord::microns_to_dbu [dict get $geometry clock_x]]
+set clock_x [expr {$track_origin + round(double($clock_x - $track_origin) / $track_step) * $track_step}]
+place_pin -pin_name clk -layer M7 -location [list [ord::dbu_to_microns $clock_x] [expr {$south + 0.16}]] \
   -pin_size {0.032 0.32}
 
 set_io_pin_constraint -pin_names [get_ports {hit_*}] -region left:*

@@ -1,0 +1,26 @@
+# The top from its placement to the hand-off views. Each stage runs the flow's
+# steps without their file dependencies and reports its figures (tap
+# arrivals, insertion delay, skew, slack, scan chains) in
+# reports/top_STAGE_CORNER.rpt, one session for each corner.
+top_report = $(call run_script,scp_top,flow/scripts/top_report.tcl,_$(1)_slow) REPORT_STAGE=$(1) CORNERS=slow && \
+	$(call run_script,scp_top,flow/scripts/top_report.tcl,_$(1)_fast) REPORT_STAGE=$(1) CORNERS=fast
+
+.PHONY: top-cts top-route top-final top-views
+top-cts: top-place
+	$(call orfs,scp_top) do-cts
+	$(call top_report,4_cts)
+
+# global routing by the top's own step, then the flow's detailed routing
+top-route: top-cts
+	$(call run_script,scp_top,flow/scripts/top_global_route.tcl)
+	$(call orfs,scp_top) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call top_report,5_route)
+
+top-final: top-route
+	$(call orfs,scp_top) do-finish do-gds
+	$(call top_report,6_final)
+
+# one session for each corner
+top-views: top-final
+	$(call run_script,scp_top,flow/scripts/top_views.tcl,_slow) CORNERS=slow
+	$(call run_script,scp_top,flow/scripts/top_views.tcl,_fast) CORNERS=fast
