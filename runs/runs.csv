@@ -2,3 +2,6 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cel
 first_placement,2026-12-22,0ab0cd1,scp_lane,3_place,2.8,0.0,-8.7,,,2889.0,20498,53.8,hold unrepaired; worst path from chain_ready
 first_placement,2026-12-22,0ab0cd1,scp_pairing,3_place,43.7,0.0,0.3,,,3832.0,25957,51.9,4 comparators
 first_placement,2026-12-22,0ab0cd1,scp_top,3_place,82.5,0.0,-0.1,,,1600.9,9722,,own logic; partitions as placed-stage views
+first_full_pass,2026-12-23,6c7f525,scp_lane,6_final,12.1,0.0,10.4,0,0,,,55.8,routed hold repair; lvs misses 2 M2 jogs in the GDS
+first_full_pass,2026-12-23,6c7f525,scp_pairing,6_final,-0.6,,5.2,0,0,,,53.6,first route; before the routed hold repair and the group-base reset
+first_full_pass,2026-12-23,0d673ed,scp_top,4_cts,42.0,0.0,10.0,,,1739.6,10882,,H-tree; tap spread 14.1 ps SS 5.5 ps FF
