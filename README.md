@@ -28,7 +28,7 @@ report, a review or a failing test.
 | testbench | 12 runs, all pass; coverage 100% of lines and branches at every level |
 | mutants | pass at every level (lane 29 of 30 and 17 of 20, pairing 27 of 30 and 18 of 20, top 29 of 30 and 19 of 20) |
 | scan | two chains in each partition and two at the top, stitched by location; the scan shift simulation passes through all twelve |
-| lane | routed to GDS; full sign-off run not ended; LVS misses two M2 jogs in the GDS |
+| lane | routed to GDS; in its full sign-off run, slack (every mode and corner), electrical, corners, parasitics, equivalence, crossings, structure, routing checks passed so far, LVS misses two M2 jogs in the GDS, and power, IR drop, DRC and gate simulation had not ended |
 | pairing partition | routed to GDS from the RTL before the freeze; must be rebuilt; setup -0.65 ps and 41 slew misses at sign-off |
 | top | H-tree and clock trees built; not routed |
 | flat timing, IR drop across the levels | scripts written and tested on bad inputs; flat timing run only on the top before routing; IR drop not run |
@@ -133,7 +133,9 @@ reference model's tests, `signoff run --only lock,design,bench,coverage,mutants`
 at every level, the lane's flow through placement, synthesis of the other
 levels, `signoff run --early` at every level and the floorplan and scan check.
 
-A CI run on a clean checkout took about 20 minutes before coverage was added.
+A CI run on a clean checkout of commit 0d673ed passed in 68 minutes, with three
+threads for each check on a machine busy with flow runs (about 20 minutes
+before coverage was added, on an idle machine).
 The early check of the top runs on its synthesized netlist without the
 partitions' timing views, so paths into and out of the partitions are not
 judged there.
