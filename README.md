@@ -28,7 +28,7 @@ report, a review or a failing test.
 | testbench | 12 runs, all pass; coverage 100% of lines and branches at every level |
 | mutants | pass at every level (lane 29 of 30 and 17 of 20, pairing 27 of 30 and 18 of 20, top 29 of 30 and 19 of 20) |
 | scan | two chains in each partition and two at the top, stitched by location; the scan shift simulation passes through all twelve |
-| lane | routed to GDS; in its full sign-off run, slack (every mode and corner), electrical, corners, parasitics, equivalence, crossings, structure, routing checks passed so far, LVS misses two M2 jogs in the GDS, and power, IR drop, DRC and gate simulation had not ended |
+| lane | routed to GDS; its full sign-off run passes slack in every mode and corner, electrical, corners, parasitics, equivalence, crossings, structure, power, IR drop (1.0% limit), gate simulation, bench and coverage; routing fails with about 10,000 Min_Area and spacing markers and LVS misses two M2 jogs in the GDS, both after the routed hold repair (the first route passed both); DRC and mutants had not ended |
 | pairing partition | routed to GDS from the RTL before the freeze; must be rebuilt; setup -0.65 ps and 41 slew misses at sign-off |
 | top | H-tree and clock trees built; not routed |
 | flat timing, IR drop across the levels | scripts written and tested on bad inputs; flat timing run only on the top before routing; IR drop not run |
