@@ -1,6 +1,6 @@
-# Cells and arrivals of the H-tree and its sub-trees. Times are in seconds,
-# as OpenSTA keeps them, and each is midway between the early and the late
-# arrival of the rising edge, as the port budgets count them.
+# Times are in seconds, as OpenSTA keeps them, and an arrival is midway
+# between the early and the late arrival of the rising edge, as the port
+# budgets count it.
 
 # {clock {corner seconds}} at a clock pin
 proc vertex_arrivals {vertex} {
@@ -263,8 +263,10 @@ proc pad_in_front {inst pad_master} {
   while {[$block findInst [$inst getName]_pad$index] ne "NULL"} {
     incr index
   }
-  set pad_net [odb::dbNet_create $block [$inst getName]_pad$index]
-  $pad_net setSigType CLOCK
+  # The net takes the clock_ prefix of the tree's nets: a net named like the
+  # pad itself is a second declaration of one name in the netlist.
+  regsub {^htree_} [$inst getName] clock_ net_name
+  set pad_net [clock_net ${net_name}_pad$index]
   $input disconnect
   $input connect $pad_net
   lassign [box_center [$inst getBBox]] x y

@@ -3,13 +3,9 @@ set db [ord::get_db]
 set port_buffer [$db findMaster BUFx2_ASAP7_75t_L]
 set lockup_latch [$db findMaster DLLx1_ASAP7_75t_L]
 
-proc location {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc port_location {bterm} {
-  set box [$bterm getBBox]
+# middle of an instance or a port
+proc location {object} {
+  set box [$object getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
@@ -104,15 +100,6 @@ proc insert_reset_flops {order reset_flops} {
   return $order
 }
 
-proc output_net {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getNet]
-    }
-  }
-  return NULL
-}
-
 # scan flops by clock net
 set clock_port_net [[$block findBTerm clk] getNet]
 set domains [dict create]
@@ -159,8 +146,8 @@ set scan_out_10 [$block findBTerm {scan_out[10]}]
 set scan_out_11 [$block findBTerm {scan_out[11]}]
 
 set count [expr {$first_count - [llength $core_reset]}]
-lassign [walk $core_plain [port_location $scan_in_10] $count] chain_10 core_rest
-lassign [walk $core_rest [port_location $scan_in_11] [llength $core_rest]] core_11 unused
+lassign [walk $core_plain [location $scan_in_10] $count] chain_10 core_rest
+lassign [walk $core_rest [location $scan_in_11] [llength $core_rest]] core_11 unused
 lassign [walk $gated_plain [location [lindex $core_11 end]] [llength $gated_plain]] gated_11 unused
 
 # reset flops join the segment of their own clock
@@ -173,7 +160,7 @@ proc buffer_input {block master bterm name} {
   [$buffer findITerm A] connect [$bterm getNet]
   set net [odb::dbNet_create $block scan_head_$name]
   [$buffer findITerm Y] connect $net
-  lassign [port_location $bterm] x y
+  lassign [location $bterm] x y
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   return $net
@@ -193,7 +180,7 @@ proc buffer_output {block master bterm name source} {
   set buffer [odb::dbInst_create $block $master scan_output_$name]
   [$buffer findITerm A] connect $source
   [$buffer findITerm Y] connect $net
-  lassign [port_location $bterm] x y
+  lassign [location $bterm] x y
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
 }
