@@ -37,7 +37,17 @@ set margin $::env(ROUTED_HOLD_REPAIR_MARGIN)
 set round 0
 while {[llength [short_corners]] && $round < 2} {
   incr round
-  repair_timing -hold_margin $margin -setup_margin 0 -verbose
+
+  # Every signal wire goes, and the block is routed again. The global router
+  # is started before the repair, which crashed in its callbacks otherwise
+  # (GlobalRouter::addDirtyNet from swapMaster).
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -start_incremental
+  repair_timing -hold_margin $margin -setup_margin $::env(ROUTED_SETUP_REPAIR_MARGIN) -verbose
 
   # Endpoints that repair_timing leaves short (RSZ-0064) get a buffer right in
   # front of the pin, where their setup slack allows it.
@@ -61,14 +71,7 @@ while {[llength [short_corners]] && $round < 2} {
   detailed_placement
   check_placement -verbose
 
-  # every signal wire goes, and the block is routed again
-  foreach net [[ord::get_db_block] getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -congestion_iterations 30 \
-    -congestion_report_file $::env(REPORTS_DIR)/congestion_round$round.rpt
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_round$round.rpt
   detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_round$round.rpt \
     -output_maze $::env(RESULTS_DIR)/maze_round$round.log -verbose 1
 
