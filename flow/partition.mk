@@ -21,9 +21,13 @@ export PARTITION_SDC = $(SDC_FILE)
 
 # routing
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_corners.tcl
-# flow/scripts/route_hold.tcl, after detailed routing
-export ROUTED_HOLD_MARGIN = 10
-export ROUTED_HOLD_REPAIR_MARGIN = 20
+# flow/scripts/route_hold.tcl, after detailed routing: a block whose hold
+# slack is under ROUTED_HOLD_MARGIN at a corner, or whose setup slack is
+# negative, is repaired and routed again. The margin is what flat timing
+# takes off the hold slack inside a block (up to 6 ps), rounded up.
+export ROUTED_HOLD_MARGIN = 8
+export ROUTED_HOLD_REPAIR_MARGIN = 18
+export ROUTED_SETUP_REPAIR_MARGIN = 15
 
 # finishing
 export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_corners.tcl

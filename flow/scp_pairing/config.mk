@@ -30,6 +30,14 @@ export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
 # placement
 export PLACE_DENSITY = 0.60
 
+# The extracted block read 31 ps less setup slack than the global-route
+# estimate (runs/first_full_pass.rst), so the repairs before routing aim
+# higher than the lane's.
+export SETUP_SLACK_MARGIN = 25
+
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
+
+# the pins where the top expects them (flow/scripts/dump_pins.tcl)
+export PAIRING_PINS = $(PROJECT_DIR)/flow/scp_pairing/pins.tcl
