@@ -4,6 +4,14 @@ LEVEL ?= scp_lane
 
 BUILD_DIR ?= $(CURDIR)/build/flow
 
+# A fresh checkout dates every file anew: each source file gets back the date
+# at which the build first saw its present content (scripts/restamp.py), so
+# the flow redoes only the stages behind changed content.
+RESTAMP := $(shell python3 scripts/restamp.py $(BUILD_DIR) 2>&1 || echo failed)
+ifneq ($(filter failed,$(RESTAMP)),)
+$(error $(RESTAMP))
+endif
+
 # DFFHQx4 has no scan twin, and the platform's own list is replaced on the
 # command line only
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
@@ -64,6 +72,7 @@ lane-final pairing-final: %-final: %-route
 lane-views pairing-views: %-views: %-final
 	$(call run_script,scp_$*,flow/scripts/write_views.tcl,_slow) CORNERS=slow
 	$(call run_script,scp_$*,flow/scripts/write_views.tcl,_fast) CORNERS=fast
+	$(call run_script,scp_$*,flow/scripts/write_views.tcl,_typical) CORNERS=typical
 
 lane-abstract pairing-abstract: %-abstract: %-views
 

@@ -16,6 +16,8 @@ export ABC_CLOCK_PERIOD_IN_PS = 938
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# a partition's typical view, for the top's power at the typical corner
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # floorplan
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl

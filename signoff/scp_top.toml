@@ -1,10 +1,6 @@
 include = ["signoff/scp_top.limits.toml", "signoff/scp_top.bench.toml"]
 design = "designs/scp_top.json"
 
-# the partitions' typical views, for power at the typical corner
-[vars]
-typical_views = "build/flow"
-
 [files]
 synth = "build/flow/scp_top/results/1_2_yosys.v"
 odb = "build/flow/scp_top/results/6_final.odb"
@@ -31,13 +27,13 @@ sdc = ["constraints/scp_top_shift.sdc"]
 name = "scp_lane"
 lef = "build/flow/scp_lane/results/scp_lane.lef"
 gds = "build/flow/scp_lane/results/6_final.gds"
-lib = { slow = "build/flow/scp_lane/results/scp_lane_slow.lib", typical = "$typical_views/scp_lane/results/scp_lane_typical.lib", fast = "build/flow/scp_lane/results/scp_lane_fast.lib" }
+lib = { slow = "build/flow/scp_lane/results/scp_lane_slow.lib", typical = "build/flow/scp_lane/results/scp_lane_typical.lib", fast = "build/flow/scp_lane/results/scp_lane_fast.lib" }
 
 [[macro]]
 name = "scp_pairing"
 lef = "build/flow/scp_pairing/results/scp_pairing.lef"
 gds = "build/flow/scp_pairing/results/6_final.gds"
-lib = { slow = "build/flow/scp_pairing/results/scp_pairing_slow.lib", typical = "$typical_views/scp_pairing/results/scp_pairing_typical.lib", fast = "build/flow/scp_pairing/results/scp_pairing_fast.lib" }
+lib = { slow = "build/flow/scp_pairing/results/scp_pairing_slow.lib", typical = "build/flow/scp_pairing/results/scp_pairing_typical.lib", fast = "build/flow/scp_pairing/results/scp_pairing_fast.lib" }
 
 # the top's own chains 10 and 11 are stitched in the layout
 [[inserted]]
