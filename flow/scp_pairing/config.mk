@@ -39,5 +39,6 @@ export SETUP_SLACK_MARGIN = 25
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
 
-# the pins where the top expects them (flow/scripts/dump_pins.tcl)
+# the width and pins at which the top was laid out (flow/scripts/dump_pins.tcl)
+export PAIRING_WIDTH = 63.936
 export PAIRING_PINS = $(PROJECT_DIR)/flow/scp_pairing/pins.tcl

@@ -19,6 +19,14 @@ set core_height [expr {$height - 2 * $margin}]
 set core_width [expr {ceil($area / ($::env(CORE_UTILIZATION) / 100.0) / $core_height / 0.054) * 0.054}]
 set width [expr {$core_width + 2 * $margin}]
 
+# Once the top is laid out around the block, its width is held there.
+if {[info exists ::env(PAIRING_WIDTH)] && $::env(PAIRING_WIDTH) ne ""} {
+  set width $::env(PAIRING_WIDTH)
+  set core_width [expr {$width - 2 * $margin}]
+  utl::info FLW 942 [format "width held at %.3f um, utilization %.2f%%" $width \
+    [expr {100.0 * $area / ($core_width * $core_height)}]]
+}
+
 set ::env(DIE_AREA) [list 0 0 $width $height]
 set ::env(CORE_AREA) [list $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]]
 unset ::env(CORE_UTILIZATION)
