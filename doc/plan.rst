@@ -270,6 +270,12 @@ the top's pins beside its east edge. Its budget is the top's 420 ps plus 40 ps
 for the short wire and port buffer in the top. In shift mode every port has
 4 ns of the 10 ns period, as at the top.
 
+Hold inside a partition reads up to 6 ps worse in flat timing than in the
+partition alone, so every partition is repaired with margin. The repairs
+before routing aim at 18 ps of hold slack. A routed partition whose hold slack
+falls under 8 ps at either corner, or whose setup slack is negative, is
+repaired with its extracted parasitics and routed again.
+
 .. list-table::
    :header-rows: 1
 
@@ -315,6 +321,10 @@ Floorplan
 Each partition's core follows from its cell and macro area at its
 utilization, and the top's die from the partitions and the channels between
 them. The figures are those of the first placement (``runs/first_placement.rst``).
+Once the top was laid out, the pairing partition's width (63.936 um) and pins
+(``flow/scp_pairing/pins.tcl``) were held there, so that a rebuild of the
+partition fits the top's layout. The netlist of the frozen RTL then starts at
+52.09% utilization.
 
 .. list-table::
    :header-rows: 1
@@ -389,9 +399,10 @@ buffer (``BUFx24``) beside the pin drives the trunk, an M7 wire of about
 where a second ``BUFx24`` drives the two branches west and east along the
 center channel on M6. At the end of each branch a ``BUFx16f`` sits midway
 between the taps of a lane column and drives both across the channel. The
-pairing tap hangs off the end of the east branch through a driver of its
-own, whose size the script chooses from the measured arrivals; where no size
-balances it, pads go in front of the lane branches or of the pairing driver.
+east branch runs on past the lane column to a driver of the pairing tap
+beside that tap, so that its long run stays on M6. The script chooses that
+driver's size from the measured arrivals; where no size balances it, pads go
+in front of the lane branches or of the pairing driver.
 The pairing partition's own tree is about 25 ps longer than a lane's at SS
 and 16 ps at FF, so its tap leads the lanes' taps by up to 8 ps. That keeps
 the five taps within 20 ps and brings the registers of the two levels closer.
@@ -423,20 +434,46 @@ clock takes the other corner's delays up to its gate.
      - FF
    * - Tap spread
      - 20 ps
-     - 14.1 ps
-     - 5.5 ps
+     - 7.4 ps
+     - 7.0 ps
    * - Insertion delay, pin to any register
      - 595 ps
-     - 336 ps
-     - 215 ps
+     - 323 ps
+     - 206 ps
    * - Insertion delay through the clock gate
      - 714 ps
-     - 331 ps
-     - 215 ps
+     - 310 ps
+     - 205 ps
    * - Register skew across the levels
      - 100 ps
-     - 29 ps
-     - 25 ps
+     - 34 ps
+     - 30 ps
+
+Each partition builds its own tree from its clock pin, of ``BUFx12`` (LVT)
+buffers, with clock wires estimated at the resistance of M5. The SRAMs'
+clock pins are taken off the clock before the tree is built and joined to
+the nearest leaf buffer that drives registers afterwards; left on, the tree
+builder gives them a macro tree of their own, clocked well ahead of the
+registers. The routed partitions, with one corner loaded at a time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - Register insertion delay, SS (ps)
+     - Spread, SS (ps)
+     - Register insertion delay, FF (ps)
+     - Spread, FF (ps)
+   * - ``scp_lane``
+     - 155 to 183, mean 164
+     - 28
+     - 91 to 108, mean 96
+     - 17
+   * - ``scp_pairing``
+     - 175 to 206, mean 186
+     - 31
+     - 102 to 123, mean 111
+     - 21
 
 Scan
 ----

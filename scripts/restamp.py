@@ -26,11 +26,15 @@ def main():
     seed = "--seed" in sys.argv[2:]
     os.makedirs(build, exist_ok=True)
     table = os.path.join(build, "source_dates.tsv")
-    listing = subprocess.run(["git", "ls-files", "-z", "--cached", "--others", "--exclude-standard", "--"] + SOURCES,
-                             check=True, capture_output=True).stdout
+    # Outside a git checkout the dates stay as they are, and every stage is
+    # redone.
+    try:
+        listing = subprocess.run(["git", "ls-files", "-z", "--cached", "--others", "--exclude-standard", "--"]
+                                 + SOURCES, check=True, capture_output=True).stdout
+    except (OSError, subprocess.CalledProcessError) as error:
+        print("restamp.py: no git listing (%s); dates left as they are" % error, file=sys.stderr)
+        return
     paths = sorted(p for p in listing.decode().split("\0") if p and os.path.isfile(p))
-    if not paths:
-        sys.exit("restamp.py: no source files found; run it from the project's root")
 
     with open(table + ".lock", "w") as lock:
         fcntl.flock(lock, fcntl.LOCK_EX)
