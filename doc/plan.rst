@@ -510,11 +510,11 @@ flip-flop of the chain.
      - ``scan_in[1]`` inverted
    * - ``scp_pairing``
      - 0
-     - 2,616
-     - ``scan_in[0]``
+     - 2,621
+     - ``scan_in[0]`` inverted
    * - ``scp_pairing``
      - 1
-     - 2,617
+     - 2,621
      - ``scan_in[1]`` inverted
    * - ``scp_top``
      - 10

@@ -5,3 +5,6 @@ first_placement,2026-12-22,0ab0cd1,scp_top,3_place,82.5,0.0,-0.1,,,1600.9,9722,,
 first_full_pass,2026-12-23,6c7f525,scp_lane,6_final,12.1,0.0,10.4,0,0,,,55.8,routed hold repair; lvs misses 2 M2 jogs in the GDS
 first_full_pass,2026-12-23,6c7f525,scp_pairing,6_final,-0.6,,5.2,0,0,,,53.6,first route; before the routed hold repair and the group-base reset
 first_full_pass,2026-12-23,0d673ed,scp_top,4_cts,42.0,0.0,10.0,,,1739.6,10882,,H-tree; tap spread 14.1 ps SS 5.5 ps FF
+frozen_rebuild,2026-12-23,997c77f,scp_lane,6_final,17.1,0.0,9.6,0,0,3184.2,,,routed again from global route; no routed repair round; sign-off routing and lvs pass
+frozen_rebuild,2026-12-23,997c77f,scp_pairing,6_final,37.9,0.0,12.4,0,0,,,,frozen RTL; width held at 63.936 um and pins held; no routed repair round
+frozen_rebuild,2026-12-23,997c77f,scp_top,6_final,36.6,0.0,-134.8,,0,1731.4,,,routed to GDS; hold at FF from sign-off; detailed route 3 h 56 min at 6 threads

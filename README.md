@@ -9,13 +9,12 @@ valid/ready pair output. Settings and status counters sit behind an AXI4-Lite
 port. The block is implemented in ASAP7 at 1,066 MHz as a top level with four
 hardened lanes and one hardened pairing partition, with 26 SRAM macros.
 
-![Routed lane](doc/images/scp_lane_routed.png)
+![Routed top](doc/images/scp_top_routed.png)
 
 ## Status
 
-Not signed off. Both partitions are routed to GDS with no router violation,
-and the top is built through its scripted H-tree and clock trees. The top is
-not routed yet, and no level has a complete sign-off run. What fails stands in
+Not signed off. Every level is routed to GDS with no router violation, from
+the frozen RTL and the flow scripts of commit 997c77f. What fails stands in
 `signoff/pending` with its figure.
 
 The RTL is frozen at commit 7735242. Later RTL changes need a reason from a
@@ -26,32 +25,33 @@ report, a review or a failing test.
 | specification, plan, design review | written (`doc/`) |
 | RTL of every level | frozen at 7735242 |
 | testbench | 12 runs, all pass; coverage 100% of lines and branches at every level |
-| mutants | pass at every level (lane 29 of 30 and 17 of 20, pairing 27 of 30 and 18 of 20, top 29 of 30 and 19 of 20) |
-| scan | two chains in each partition and two at the top, stitched by location; the scan shift simulation passes through all twelve |
-| lane | routed to GDS; its full sign-off run passes slack in every mode and corner, electrical, corners, parasitics, equivalence, crossings, structure, power, IR drop (1.0% limit), gate simulation, bench and coverage; routing fails with about 10,000 Min_Area and spacing markers and LVS misses two M2 jogs in the GDS, both after the routed hold repair (the first route passed both); DRC and mutants had not ended |
-| pairing partition | routed to GDS from the RTL before the freeze; must be rebuilt; setup -0.65 ps and 41 slew misses at sign-off |
-| top | H-tree and clock trees built; not routed |
-| flat timing, IR drop across the levels | scripts written and tested on bad inputs; flat timing run only on the top before routing; IR drop not run |
-| hand-off views | written for both partitions (`make lane-views pairing-views`); not yet for the top |
+| mutants | lane 29 of 30 and 17 of 20, top 29 of 30 and 19 of 20 caught; pairing partition 27 of 30 and 18 of 20 on the RTL before the freeze |
+| lane | routed to GDS; the full `signoff run` passes every check but two rows left over on the pending list and the missing `runs/signoff.csv` row (`runs/frozen_rebuild.rst`); a second full run with `--record` was still running when these figures were written |
+| pairing partition | rebuilt from the frozen RTL and routed to GDS, setup +37.9 ps and hold +12.4 ps at FF in the flow; its full `signoff run` was still running when these figures were written (passed so far: placement, grid, size, design, lvs, macros, crossings, routing, clocks, sdc, ir; structure open on 156 unread `chain_data` bits) |
+| top | routed to GDS (detailed route 3 h 56 min at 6 threads); sign-off run only for parasitics, slack, clocks and electrical: setup passes, hold misses by up to 134.8 ps, 197 pins over the slew limit, one port register over the port skew limit |
+| flat timing, IR drop across the levels | flat timing run on the routed levels (see Targets); IR drop across the levels not run, since the top's `ir` check has not run |
+| scan shift, four-state reset simulation | reset simulation passes on the RTL and the synthesized netlists; the final netlists of this build are not yet simulated |
+| hand-off views | written for both partitions (`make lane-views pairing-views`, slow, fast and typical Liberty) and for the top |
 
 Known weaknesses:
 
-* The read start and read end of a chain record reach no output of the block,
-  because no record at the pair output carries them. The lane computes them and
-  the pairing partition stores and ignores them, so two lane mutants there
-  cannot be caught, and the structure check of the pairing partition lists
-  those inputs as unread.
+* The read start, read end and hit count of a chain record reach no output of
+  the block, because no record at the pair output carries them. The lane
+  computes them and the pairing partition ignores them, so two lane mutants
+  there cannot be caught, and the structure check of the pairing partition
+  lists those 156 inputs as unread.
 * Of the other surviving mutants, eleven change only the timing or the order
   of records where the specification fixes neither (merge read choice, lane
   write arbitration, pairing job order and hazard stalls), or are equivalent,
   and one is bit 18 of the PAIRS_IN counter, which no run within the bench's
   time limit reaches.
-* The four-state reset simulation passes on the RTL but shows `pair_valid`
-  unknown in the netlists built before the freeze, because the schedule's
-  group base had no reset. The fix is in the frozen RTL, and the pairing
-  partition has not been rebuilt with it.
-* The top's final netlist will have H-tree pad buffers named like nets
-  (`flow/scripts/top_clock.tcl`), which the simulators reject.
+* The top's clock tree was balanced on estimated parasitics. With the
+  extracted parasitics of the routed top, its own registers on `clk` arrive
+  from 289 to 503 ps at SS against 392 to 433 ps for the partitions' registers,
+  which causes the hold misses from the register block to the distributor.
+  The flow's report at the routing stage (`reports/top_5_route_*.rpt`) showed
+  77.5 ps of skew, against 213.8 ps in the final report and at sign-off; that
+  difference is not explained yet.
 
 The locked planned sizes of the sign-off configuration (40,000 cells for each
 partition and 22,000 for the top) are twice the specification's estimates
@@ -61,30 +61,30 @@ corrected in `doc/plan.rst`, Size.
 
 ## Targets
 
-Placement figures are from `runs/first_placement.rst` (commit 0ab0cd1).
-Routed and clock-tree figures are from `runs/first_full_pass.rst` (commits
-6c7f525 and 0d673ed), from the flow's final report with extracted parasitics.
-Bench figures are from `signoff run --only bench,coverage,mutants` with the
-bench of commit 9c00575; the pairing partition's mutants ran on the RTL
-before the freeze.
+Routed figures are from `runs/frozen_rebuild.rst` (flow scripts of commit
+997c77f), from the flow's final report with extracted parasitics, and for the
+top also from `signoff run --only parasitics,slack,clocks,electrical`.
+Placement figures are from `runs/first_placement.rst` (commit 0ab0cd1). Bench
+figures are from `signoff run --only bench,coverage,mutants` with the bench of
+commit 9c00575.
 
 | target | limit | measured | state |
 |---|---|---|---|
-| core clock, setup at SS | 938 ps | lane +12.1 ps routed; pairing -0.6 ps routed (first route); top +42.0 ps at the clock tree stage | open |
-| hold at SS and FF | 0 ps, 10 ps margin in a partition | lane +29.6 / +10.4 ps; pairing +5.2 ps at FF; top +10.1 / +10.0 ps | open |
+| core clock, setup at SS | 938 ps | lane +17.1 ps, pairing +37.9 ps, top +36.6 ps, all routed | met at every level alone |
+| hold at SS and FF | 0 ps, 8 ps margin in a partition | lane +27.8 / +9.6 ps, pairing +38.0 / +12.4 ps; top -126.0 / -134.8 ps (sign-off) | open at the top |
 | throughput | 32 cycles per pair | 32.0 (`workload` run, also over eight chain shapes) | met |
 | credit latency with a 7-cycle seeder | 5 cycles | at most 5 (`credit7` run asserts it) | met in simulation |
 | size | about 111,000 cells | 120,773 at synthesis with 4 comparators | planned size corrected to 121,000 (`doc/plan.rst`, Size) |
-| lane utilization | 54% | 54.1% at the floorplan, 55.8% routed | met |
-| pairing utilization | 52% | 52.0% at the floorplan, 53.6% routed | met |
+| lane utilization | 54% | 54.1% at the floorplan | met |
+| pairing utilization | 52% | 52.09% at the floorplan, width held for the top | met |
 | top channels | at most 12 um | west 11.66, center 10.96, south 10.80 um | met at placement |
-| SLVT share | at most 35% of cells | lane 5.9%, pairing 8.1%, top 3.7% | met |
-| tap arrival spread | 20 ps | 14.1 ps at SS, 5.5 ps at FF (top flow, clock tree stage) | met before routing |
-| insertion delay | 595 ps, 714 ps through the divider | 336.0 ps, 331.3 ps at SS | met before routing |
-| register skew across the levels | 100 ps | 28.7 ps at SS, 24.7 ps at FF (top flow); 123.2 ps for `axi_clk` in an earlier flat session | open |
-| hold buffers | under 10% of cell area | lane 2.95%, pairing 2.05%, top 3.8% | met before the routed hold repair |
-| static IR drop | 3% per rail (1.0% partition, 2.0% top) | not run | open |
-| flat timing with extracted parasitics | every target above | not run on the routed top | open |
+| SLVT share | at most 35% of cells | lane 5.9%, pairing 8.1%, top 3.7% (first full pass) | met |
+| tap arrival spread | 20 ps | 15.0 ps at SS, 16.2 ps at FF (routed top, final report) | met |
+| insertion delay | 595 ps, 714 ps through the divider | 502.9 ps, 335.8 ps through the gate at SS (routed top) | met |
+| register skew across the levels | 100 ps | 213.8 ps at SS, 186.2 ps at FF (routed top, final report) | open |
+| hold buffers | under 10% of cell area | top 3.5%; lane 2.95%, pairing 2.05% (first full pass) | met |
+| static IR drop | 3% per rail (1.0% partition, 2.0% top) | lane and pairing pass their `ir` check at 1.0%; top not run | open |
+| flat timing with extracted parasitics | every target above | see `build/checks/flat` after `make flat-timing`; not yet met, since the top misses hold alone | open |
 
 ## Layout of the repository
 
