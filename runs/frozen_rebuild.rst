@@ -172,6 +172,30 @@ repair has run on the routed top, and the rest of the top's sign-off checks
 (DRC, LVS, routing, power, IR drop, equivalence, gate simulation) were not
 run in this pass.
 
+Own checks
+----------
+
+On the three routed databases, ``make check-layout`` passed utilization
+(lane 54.1% at the start, 56.9% routed; pairing 52.2% and 55.4%), channel
+widths, the SLVT share (5.9% of 136,871 cells) and the hold-buffer area (lane
+5.94%, pairing 7.09%, top 3.53%). ``make flat-timing``, with the top's
+parasitics from the sign-off run above:
+
+.. code-block:: text
+
+   session     setup WNS    setup TNS   hold WNS     hold TNS
+   func_SS          -3.6         -3.6     -126.0      -4782.2
+   func_FF         123.1          0.0     -134.8      -8752.4
+   CHECK tap_spread PASS 14.3 ps (func_SS), 15.4 ps (func_FF) (at most 20)
+   CHECK insertion_delay PASS clk 502.9 ps (func_SS, at most 595), axi_clk 335.8 ps (func_SS, at most 714)
+   CHECK register_skew FAIL clk 213.8 ps (func_SS), axi_clk 43.5 ps (func_FF) (at most 100)
+
+Every path across a partition boundary meets at both corners. The setup miss
+is the hit input register at ``hit_data[88]``, which the top's sign-off run
+alone passed. The scan shift simulation passed through all twelve chains of
+the final netlists, and the four-state reset simulation passed on the RTL, the
+synthesized and the final netlists.
+
 Not run
 -------
 

@@ -1,0 +1,17 @@
+name,figure,value
+scp_pairing,bench_credit_latency_max,9
+scp_pairing,bench_cycles_per_pair,32
+scp_pairing,bench_cycles_per_pair16,73.38
+scp_pairing,bench_cycles_per_pair_shapes,32
+scp_pairing,cell_area_um2,4283.3
+scp_pairing,core_area_um2,12793.2
+scp_pairing,die_area_um2,13385.8
+scp_pairing,excepted_endpoints,0
+scp_pairing,exceptions,2
+scp_pairing,hold_slack_ns,0.012373
+scp_pairing,period_ns,0.938
+scp_pairing,power_mw,33.8716
+scp_pairing,setup_slack_ns,0.039309
+scp_pairing,synth_cells,26323
+scp_pairing,timed_endpoints,21582
+scp_pairing,wire_length_um,158137

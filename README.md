@@ -30,7 +30,7 @@ report, a review or a failing test.
 | pairing partition | rebuilt from the frozen RTL and routed to GDS, setup +37.9 ps and hold +12.4 ps at FF in the flow; its full `signoff run` was still running when these figures were written (passed so far: placement, grid, size, design, lvs, macros, crossings, routing, clocks, sdc, ir; structure open on 156 unread `chain_data` bits) |
 | top | routed to GDS (detailed route 3 h 56 min at 6 threads); sign-off run only for parasitics, slack, clocks and electrical: setup passes, hold misses by up to 134.8 ps, 197 pins over the slew limit, one port register over the port skew limit |
 | flat timing, IR drop across the levels | flat timing run on the routed levels (see Targets); IR drop across the levels not run, since the top's `ir` check has not run |
-| scan shift, four-state reset simulation | reset simulation passes on the RTL and the synthesized netlists; the final netlists of this build are not yet simulated |
+| scan shift, four-state reset simulation | both pass on the final netlists of every level (`make scan-shift`, `make reset-xprop XPROP_VIEWS="rtl netlist final"`), all twelve chains shifted |
 | hand-off views | written for both partitions (`make lane-views pairing-views`, slow, fast and typical Liberty) and for the top |
 
 Known weaknesses:
@@ -64,7 +64,9 @@ corrected in `doc/plan.rst`, Size.
 Routed figures are from `runs/frozen_rebuild.rst` (flow scripts of commit
 997c77f), from the flow's final report with extracted parasitics, and for the
 top also from `signoff run --only parasitics,slack,clocks,electrical`.
-Placement figures are from `runs/first_placement.rst` (commit 0ab0cd1). Bench
+Utilization, channels, SLVT share, hold buffers, flat timing, tap spread and
+register skew are from `make check-layout` and `make flat-timing` on these
+databases. Placement figures are from `runs/first_placement.rst` (commit 0ab0cd1). Bench
 figures are from `signoff run --only bench,coverage,mutants` with the bench of
 commit 9c00575.
 
@@ -75,16 +77,16 @@ commit 9c00575.
 | throughput | 32 cycles per pair | 32.0 (`workload` run, also over eight chain shapes) | met |
 | credit latency with a 7-cycle seeder | 5 cycles | at most 5 (`credit7` run asserts it) | met in simulation |
 | size | about 111,000 cells | 120,773 at synthesis with 4 comparators | planned size corrected to 121,000 (`doc/plan.rst`, Size) |
-| lane utilization | 54% | 54.1% at the floorplan | met |
-| pairing utilization | 52% | 52.09% at the floorplan, width held for the top | met |
-| top channels | at most 12 um | west 11.66, center 10.96, south 10.80 um | met at placement |
-| SLVT share | at most 35% of cells | lane 5.9%, pairing 8.1%, top 3.7% (first full pass) | met |
-| tap arrival spread | 20 ps | 15.0 ps at SS, 16.2 ps at FF (routed top, final report) | met |
+| lane utilization | 54% | 54.1% at the start, 56.9% routed (`make check-layout`) | met |
+| pairing utilization | 52% | 52.2% at the start with the width held for the top, 55.4% routed | met |
+| top channels | at most 12 um | west 11.66, center 10.96, south 10.80, between lanes 4.05, lanes to pairing 8.36 um | met |
+| SLVT share | at most 35% of cells | lane 5.6%, pairing 7.8%, top 3.8%, 5.9% of all 136,871 cells (routed) | met |
+| tap arrival spread | 20 ps | 14.3 ps at SS, 15.4 ps at FF (flat timing) | met |
 | insertion delay | 595 ps, 714 ps through the divider | 502.9 ps, 335.8 ps through the gate at SS (routed top) | met |
-| register skew across the levels | 100 ps | 213.8 ps at SS, 186.2 ps at FF (routed top, final report) | open |
-| hold buffers | under 10% of cell area | top 3.5%; lane 2.95%, pairing 2.05% (first full pass) | met |
+| register skew across the levels | 100 ps | `clk` 213.8 ps at SS, `axi_clk` 43.5 ps at FF (flat timing) | open |
+| hold buffers | under 10% of cell area | lane 5.94%, pairing 7.09%, top 3.53% of each level's cell area (routed) | met |
 | static IR drop | 3% per rail (1.0% partition, 2.0% top) | lane and pairing pass their `ir` check at 1.0%; top not run | open |
-| flat timing with extracted parasitics | every target above | see `build/checks/flat` after `make flat-timing`; not yet met, since the top misses hold alone | open |
+| flat timing with extracted parasitics | every target above | setup -3.6 ps at SS (`hit_data[88]` to the hit buffer), hold -134.8 ps at FF (register block to distributor); across partition boundaries hold +38.7 ps distributor to lane, +51.0 ps lane to pairing, +86.5 ps pairing to the pair output at FF | open |
 
 ## Layout of the repository
 
