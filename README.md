@@ -25,9 +25,9 @@ report, a review or a failing test.
 | specification, plan, design review | written (`doc/`) |
 | RTL of every level | frozen at 7735242 |
 | testbench | 12 runs, all pass; coverage 100% of lines and branches at every level |
-| mutants | lane 29 of 30 and 17 of 20, top 29 of 30 and 19 of 20 caught; pairing partition 27 of 30 and 18 of 20 on the RTL before the freeze |
+| mutants | lane 29 of 30 and 17 of 20, pairing partition 27 of 30 and 18 of 20 (frozen RTL, full run), top 29 of 30 and 19 of 20 caught |
 | lane | routed to GDS; the full `signoff run` passes every check but two rows left over on the pending list and the missing `runs/signoff.csv` row (`runs/frozen_rebuild.rst`); a second full run with `--record` was still running when these figures were written |
-| pairing partition | rebuilt from the frozen RTL and routed to GDS, setup +37.9 ps and hold +12.4 ps at FF in the flow; its full `signoff run` was still running when these figures were written (passed so far: placement, grid, size, design, lvs, macros, crossings, routing, clocks, sdc, ir; structure open on 156 unread `chain_data` bits) |
+| pairing partition | rebuilt from the frozen RTL and routed to GDS; its full `signoff run` gives SIGNOFF OPEN: 26 checks pass (slack 36 of 36 items, setup +39.3 ps, hold +12.4 ps, electrical, DRC, LVS, routing, IR drop, equivalence, gate simulation, mutants), and structure stays open on the 156 unread `chain_data` bits listed below |
 | top | routed to GDS (detailed route 3 h 56 min at 6 threads); sign-off run only for parasitics, slack, clocks and electrical: setup passes, hold misses by up to 134.8 ps, 197 pins over the slew limit, one port register over the port skew limit |
 | flat timing, IR drop across the levels | flat timing run on the routed levels (see Targets); IR drop across the levels not run, since the top's `ir` check has not run |
 | scan shift, four-state reset simulation | both pass on the final netlists of every level (`make scan-shift`, `make reset-xprop XPROP_VIEWS="rtl netlist final"`), all twelve chains shifted |
