@@ -54,6 +54,12 @@ rows from the first pass ("nothing fails under the pending row"), and
    power_mw=46.886 period_ns=0.938 setup_slack_ns=0.016028 hold_slack_ns=0.009622
    timed_endpoints=14822 exceptions=2 excepted_endpoints=0
 
+A second full run with ``--record``, after the two rows were taken off the
+pending list, ended with ``SIGNOFF PASS scp_lane: 27 passed``. The pairing
+partition's full run ended with ``SIGNOFF OPEN``: 26 checks passed, and
+``structure`` stays open on the 156 unread ``chain_data`` bits of the pending
+list (the read extents and hit count of each chain record).
+
 Pairing partition
 -----------------
 

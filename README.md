@@ -13,8 +13,10 @@ hardened lanes and one hardened pairing partition, with 26 SRAM macros.
 
 ## Status
 
-Not signed off. Every level is routed to GDS with no router violation, from
-the frozen RTL and the flow scripts of commit 997c77f. What fails stands in
+Not signed off as a whole. The lane is signed off (SIGNOFF PASS), the
+pairing partition is open on one structure item, and the top misses hold.
+Every level is routed to GDS with no router violation, from the frozen RTL and
+the flow scripts of commit 997c77f. What fails stands in
 `signoff/pending` with its figure.
 
 The RTL is frozen at commit 7735242. Later RTL changes need a reason from a
@@ -26,7 +28,7 @@ report, a review or a failing test.
 | RTL of every level | frozen at 7735242 |
 | testbench | 12 runs, all pass; coverage 100% of lines and branches at every level |
 | mutants | lane 29 of 30 and 17 of 20, pairing partition 27 of 30 and 18 of 20 (frozen RTL, full run), top 29 of 30 and 19 of 20 caught |
-| lane | routed to GDS; the full `signoff run` passes every check but two rows left over on the pending list and the missing `runs/signoff.csv` row (`runs/frozen_rebuild.rst`); a second full run with `--record` was still running when these figures were written |
+| lane | routed to GDS; its full `signoff run` gives SIGNOFF PASS: 27 checks pass, slack 36 of 36 items (setup +16.0 ps, hold +9.6 ps), DRC, LVS, routing, IR drop, power, equivalence, crossings, gate simulation, bench, coverage and mutants (`runs/frozen_rebuild.rst`) |
 | pairing partition | rebuilt from the frozen RTL and routed to GDS; its full `signoff run` gives SIGNOFF OPEN: 26 checks pass (slack 36 of 36 items, setup +39.3 ps, hold +12.4 ps, electrical, DRC, LVS, routing, IR drop, equivalence, gate simulation, mutants), and structure stays open on the 156 unread `chain_data` bits listed below |
 | top | routed to GDS (detailed route 3 h 56 min at 6 threads); sign-off run only for parasitics, slack, clocks and electrical: setup passes, hold misses by up to 134.8 ps, 197 pins over the slew limit, one port register over the port skew limit |
 | flat timing, IR drop across the levels | flat timing run on the routed levels (see Targets); IR drop across the levels not run, since the top's `ir` check has not run |
