@@ -116,7 +116,10 @@ Verilog, KLayout and Python 3.11. Sign-off is the installed `signoff` command
 ## Building
 
 `build/` holds every result and can be a link to a cache folder. Each level
-runs its stages in order, and every target makes what it needs first.
+runs its stages in order, and every target makes what it needs first. Each
+source file is dated by the build that first saw its present content
+(`scripts/restamp.py`), so a fresh checkout over a kept `build/` redoes only
+the stages behind changed content.
 
 | command | result |
 |---|---|
