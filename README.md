@@ -140,9 +140,14 @@ reference model's tests, `signoff run --only lock,design,bench,coverage,mutants`
 at every level, the lane's flow through placement, synthesis of the other
 levels, `signoff run --early` at every level and the floorplan and scan check.
 
-A CI run on a clean checkout of commit 0d673ed passed in 68 minutes, with three
-threads for each check on a machine busy with flow runs (about 20 minutes
-before coverage was added, on an idle machine).
+A CI run on a clean checkout of commit b31fcc0, with two threads for each
+check on a machine busy with flow and sign-off runs, took about 65 minutes.
+Eleven of its twelve steps passed. The pairing partition's function step
+ended after its first check, because its `signoff` process was stopped
+together with a sign-off run of the pairing partition outside CI; the same
+checks (bench, coverage, mutants) passed in that partition's full sign-off
+run of the same RTL and bench. The step was started again on the clone and
+had not ended when this was written.
 The early check of the top runs on its synthesized netlist without the
 partitions' timing views, so paths into and out of the partitions are not
 judged there.
