@@ -2,8 +2,8 @@
 # steps without their file dependencies and reports its figures (tap
 # arrivals, insertion delay, skew, slack, scan chains) in
 # reports/top_STAGE_CORNER.rpt, one session for each corner.
-top_report = $(call run_script,scp_top,flow/scripts/top_report.tcl,_$(1)_slow) REPORT_STAGE=$(1) CORNERS=slow && \
-	$(call run_script,scp_top,flow/scripts/top_report.tcl,_$(1)_fast) REPORT_STAGE=$(1) CORNERS=fast
+top_report = $(call run_script,$(or $(2),scp_top),flow/scripts/top_report.tcl,_$(1)_slow) REPORT_STAGE=$(1) CORNERS=slow && \
+	$(call run_script,$(or $(2),scp_top),flow/scripts/top_report.tcl,_$(1)_fast) REPORT_STAGE=$(1) CORNERS=fast
 
 .PHONY: top-cts top-route top-final top-views
 top-cts: top-place
@@ -20,7 +20,22 @@ top-final: top-route
 	$(call orfs,scp_top) do-finish do-gds
 	$(call top_report,6_final)
 
+# The ECO stage starts from a copy of the routed top and ends at the flow's
+# final report and GDS, in a folder of its own.
+eco_results = $(BUILD_DIR)/scp_top_eco/results
+.PHONY: top-eco
+top-eco: top-final
+	mkdir -p $(eco_results)
+	for extension in odb sdc spef; do \
+	  cp $(BUILD_DIR)/scp_top/results/6_final.$$extension $(eco_results)/6_0_routed.$$extension; \
+	done
+	cp $(eco_results)/6_0_routed.sdc $(eco_results)/5_route.sdc
+	cp $(eco_results)/6_0_routed.sdc $(eco_results)/6_1_fill.sdc
+	$(call run_script,scp_top_eco,flow/scripts/top_eco.tcl)
+	$(call orfs,scp_top_eco) do-6_final.sdc do-6_report do-gds
+	$(call top_report,6_final,scp_top_eco)
+
 # one session for each corner
-top-views: top-final
-	$(call run_script,scp_top,flow/scripts/top_views.tcl,_slow) CORNERS=slow
-	$(call run_script,scp_top,flow/scripts/top_views.tcl,_fast) CORNERS=fast
+top-views: top-eco
+	$(call run_script,scp_top_eco,flow/scripts/top_views.tcl,_slow) CORNERS=slow
+	$(call run_script,scp_top_eco,flow/scripts/top_views.tcl,_fast) CORNERS=fast

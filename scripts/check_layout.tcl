@@ -76,7 +76,7 @@ set flow_dir [setting FLOW_DIR [file normalize [file join [file dirname [info sc
 set databases [dict create \
   scp_lane [setting LANE_ODB $flow_dir/scp_lane/results/6_final.odb] \
   scp_pairing [setting PAIRING_ODB $flow_dir/scp_pairing/results/6_final.odb] \
-  scp_top [setting TOP_ODB $flow_dir/scp_top/results/6_final.odb]]
+  scp_top [setting TOP_ODB $flow_dir/scp_top_eco/results/6_final.odb]]
 set copies {scp_lane 4 scp_pairing 1 scp_top 1}
 set failures 0
 

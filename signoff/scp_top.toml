@@ -3,8 +3,8 @@ design = "designs/scp_top.json"
 
 [files]
 synth = "build/flow/scp_top/results/1_2_yosys.v"
-odb = "build/flow/scp_top/results/6_final.odb"
-gds = "build/flow/scp_top/results/6_final.gds"
+odb = "build/flow/scp_top_eco/results/6_final.odb"
+gds = "build/flow/scp_top_eco/results/6_final.gds"
 
 [[macro]]
 name = "fakeram7_128x64"

@@ -16,8 +16,17 @@ if {$stage eq "6_final" && [file exists $spef]} {
     read_spef -corner $corner $spef
   }
 } elseif {[string match 5_* $stage]} {
+  # written and read back for each corner, as in the final report. With the
+  # extraction alone, this report read the taps 160 ps earlier than the
+  # final one on the same wires
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/${stage}_report.spef
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+  file delete $spef
 } else {
   set_wire_rc -clock -layers {M6 M7}
   estimate_parasitics -placement
