@@ -449,6 +449,30 @@ clock takes the other corner's delays up to its gate.
      - 34 ps
      - 30 ps
 
+Routed, the sub-trees came out far from this estimate. Global routing kept
+their upper nets on M6 and M7, and the buses fill the center channel's M6,
+so those nets went round through the lane block's south half: one of them
+ran 502 um of wire for 86 um of extent, with 3 to 3.5 kohm to its leaf
+buffers. With the extracted parasitics, the top's registers on ``clk``
+arrived from 289 to 503 ps at SS, against 392 to 458 ps for the partitions'
+registers. The H-tree's branches detour as well, which puts the taps at
+about 237 ps at SS, but the taps stay within 15 ps of each other.
+
+Two ECO stages on the routed top are written to correct this (``make
+top-eco``). The second does not yet run to the end (see the run record of
+the top's ECO). The first
+(``flow/scripts/top_eco_clock.tcl``) removes the wires of the sub-trees'
+upper nets and routes them again with M4 and M5 allowed, which the channels
+have free. The H-tree itself stays as routed, on M6 and M7. The second
+(``flow/scripts/top_eco_repair.tcl``) pads each sub-tree root with
+``BUFx4f`` buffers to the partitions' mean register arrival at SS, reads the
+constraints again for the port budgets of the padded tree, repairs slew and
+hold, and routes the changed nets. Only new and resized cells move. With both
+corners loaded, the session gives ``axi_clk`` one source latency at both
+corners, up to 24 ps off at the gate's output, so that error is added to
+the hold uncertainty between the two clocks for the repair, and taken off
+before the constraints are written.
+
 Each partition builds its own tree from its clock pin, of ``BUFx12`` (LVT)
 buffers, with clock wires estimated at the resistance of M5. The SRAMs'
 clock pins are taken off the clock before the tree is built and joined to

@@ -20,8 +20,9 @@ top-final: top-route
 	$(call orfs,scp_top) do-finish do-gds
 	$(call top_report,6_final)
 
-# The ECO stage starts from a copy of the routed top and ends at the flow's
-# final report and GDS, in a folder of its own.
+# The ECO stages start from a copy of the routed top and end at the flow's
+# final report and GDS, in a folder of its own: the tree's upper nets routed
+# again, then the sub-trees padded and slew and hold repaired.
 eco_results = $(BUILD_DIR)/scp_top_eco/results
 .PHONY: top-eco
 top-eco: top-final
@@ -29,9 +30,8 @@ top-eco: top-final
 	for extension in odb sdc spef; do \
 	  cp $(BUILD_DIR)/scp_top/results/6_final.$$extension $(eco_results)/6_0_routed.$$extension; \
 	done
-	cp $(eco_results)/6_0_routed.sdc $(eco_results)/5_route.sdc
-	cp $(eco_results)/6_0_routed.sdc $(eco_results)/6_1_fill.sdc
-	$(call run_script,scp_top_eco,flow/scripts/top_eco.tcl)
+	$(call run_script,scp_top_eco,flow/scripts/top_eco_clock.tcl)
+	$(call run_script,scp_top_eco,flow/scripts/top_eco_repair.tcl)
 	$(call orfs,scp_top_eco) do-6_final.sdc do-6_report do-gds
 	$(call top_report,6_final,scp_top_eco)
 

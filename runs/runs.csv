@@ -8,3 +8,6 @@ first_full_pass,2026-12-23,0d673ed,scp_top,4_cts,42.0,0.0,10.0,,,1739.6,10882,,H
 frozen_rebuild,2026-12-23,997c77f,scp_lane,6_final,17.1,0.0,9.6,0,0,3184.2,,,routed again from global route; no routed repair round; sign-off routing and lvs pass
 frozen_rebuild,2026-12-23,997c77f,scp_pairing,6_final,37.9,0.0,12.4,0,0,,,,frozen RTL; width held at 63.936 um and pins held; no routed repair round
 frozen_rebuild,2026-12-23,997c77f,scp_top,6_final,36.6,0.0,-134.8,,0,1731.4,,,routed to GDS; hold at FF from sign-off; detailed route 3 h 56 min at 6 threads
+top_eco,2026-12-23,934cdbf,scp_top,eco_clock,18.5,0.0,-63.5,,0,,,,sub-tree upper nets routed again on M4 to M7; both corners in one session; center sub-tree 310.7 to 398.5 ps at SS
+top_eco,2026-12-23,934cdbf,scp_top,eco_repair,,,,,,,,,stopped in detailed routing on DRT-1231 (pin without access point); retry stopped on a cell not found
+top_eco,2026-12-23,934cdbf,scp_top,eco_repair_interim,-327.4,-6281.0,-0.2,,0,1782.9,11279,,earlier script without the clock stage and dont-use list; sign-off subset; hold met but setup missed through HB1xp67 wire buffers; not handed over

@@ -15,6 +15,8 @@ hardened lanes and one hardened pairing partition, with 26 SRAM macros.
 
 Not signed off as a whole. The lane is signed off (SIGNOFF PASS), the
 pairing partition is open on one structure item, and the top misses hold.
+The top's ECO stages are written, and the second of them does not yet run
+to the end (`runs/top_eco.rst`).
 Every level is routed to GDS with no router violation, from the frozen RTL and
 the flow scripts of commit 997c77f. What fails stands in
 `signoff/pending` with its figure.
@@ -47,13 +49,19 @@ Known weaknesses:
   write arbitration, pairing job order and hazard stalls), or are equivalent,
   and one is bit 18 of the PAIRS_IN counter, which no run within the bench's
   time limit reaches.
-* The top's clock tree was balanced on estimated parasitics. With the
-  extracted parasitics of the routed top, its own registers on `clk` arrive
-  from 289 to 503 ps at SS against 392 to 433 ps for the partitions' registers,
-  which causes the hold misses from the register block to the distributor.
-  The flow's report at the routing stage (`reports/top_5_route_*.rpt`) showed
-  77.5 ps of skew, against 213.8 ps in the final report and at sign-off; that
-  difference is not explained yet.
+* The top's sub-trees were balanced on wires estimated on M6 and M7. Routed,
+  their upper nets went round the center channel, whose M6 the buses fill
+  (one net 502 um for 86 um of extent), so the top's own registers on `clk`
+  arrive from 289 to 503 ps at SS against 392 to 458 ps for the partitions'
+  registers, which causes the hold misses from the register block to the
+  distributor. Two ECO stages on the routed top (`make top-eco`,
+  `runs/top_eco.rst`) route those nets again with M4 and M5 allowed, then pad
+  the sub-trees and repair slew and hold. The first stage routes clean and
+  brings the center sub-tree to 311 to 399 ps. The second stage does not yet
+  end: its detailed routing stops on a pin without an access point
+  (DRT-1231), and its retry of that case fails. `make top-eco`, `make
+  top-views` and the top's sign-off therefore stop there, and the figures of
+  the top below are those of the routed top before the ECO.
 
 The locked planned sizes of the sign-off configuration (40,000 cells for each
 partition and 22,000 for the top) are twice the specification's estimates
@@ -127,7 +135,7 @@ the stages behind changed content.
 | `make lane-place`, `make pairing-place`, `make top-place` | one level through global and detailed placement |
 | `make lane-final`, `make pairing-final` | a partition through clock tree, routing, fill and GDS |
 | `make lane-views`, `make pairing-views` | a partition's hand-off views (GDS, LEF, Liberty for each corner, netlist, SPEF, SDC) |
-| `make top-cts`, `make top-route`, `make top-final`, `make top-views` | the top through its H-tree, routing, GDS and views |
+| `make top-cts`, `make top-route`, `make top-final`, `make top-eco`, `make top-views` | the top through its H-tree, routing, GDS, the ECO stages on the routed database and views |
 | `make check-floorplan LEVEL=scp_lane` | the floorplan and scan check on a placed level |
 | `make checks` | flat timing and the targets that the sign-off command does not measure (`doc/signoff.rst`) |
 | `make scan-shift`, `make reset-xprop` | the scan shift simulation and the four-state reset simulation |
@@ -140,14 +148,10 @@ reference model's tests, `signoff run --only lock,design,bench,coverage,mutants`
 at every level, the lane's flow through placement, synthesis of the other
 levels, `signoff run --early` at every level and the floorplan and scan check.
 
-A CI run on a clean checkout of commit b31fcc0, with two threads for each
-check on a machine busy with flow and sign-off runs, took about 65 minutes.
-Eleven of its twelve steps passed. The pairing partition's function step
-ended after its first check, because its `signoff` process was stopped
-together with a sign-off run of the pairing partition outside CI; the same
-checks (bench, coverage, mutants) passed in that partition's full sign-off
-run of the same RTL and bench. The step was started again on the clone and
-had not ended when this was written.
+A CI run on a clean checkout of commit 934cdbf, with two threads for each
+check on a machine busy with flow runs, passed all twelve steps in about 76
+minutes. Later commits change only the ECO scripts, documents and records,
+which CI does not run.
 The early check of the top runs on its synthesized netlist without the
 partitions' timing views, so paths into and out of the partitions are not
 judged there.
