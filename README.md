@@ -151,8 +151,7 @@ levels, `signoff run --early` at every level and the floorplan and scan check.
 A CI run on a clean checkout of commit 934cdbf, with two threads for each
 check on a machine busy with flow runs, passed all twelve steps in about 76
 minutes. Later commits change only the ECO stage (its scripts and make
-target), documents and records,
-which CI does not run.
+target), documents and records, which CI does not run.
 The early check of the top runs on its synthesized netlist without the
 partitions' timing views, so paths into and out of the partitions are not
 judged there.
