@@ -10,8 +10,10 @@ top-cts: top-place
 	$(call orfs,scp_top) do-cts
 	$(call top_report,4_cts)
 
-# global routing by the top's own step, then the flow's detailed routing
+# the H-tree routed first, global routing and repair by the top's own step,
+# then the flow's detailed routing
 top-route: top-cts
+	$(call run_script,scp_top,flow/scripts/top_htree_route.tcl)
 	$(call run_script,scp_top,flow/scripts/top_global_route.tcl)
 	$(call orfs,scp_top) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call top_report,5_route)
@@ -20,9 +22,9 @@ top-final: top-route
 	$(call orfs,scp_top) do-finish do-gds
 	$(call top_report,6_final)
 
-# The ECO stages start from a copy of the routed top and end at the flow's
-# final report and GDS, in a folder of its own: the tree's upper nets routed
-# again, then the sub-trees padded and slew and hold repaired.
+# The ECO stage starts from a copy of the routed top and ends at the flow's
+# final report and GDS, in a folder of its own: the sub-trees padded on the
+# extracted wires, and slew and hold repaired.
 eco_results = $(BUILD_DIR)/scp_top_eco/results
 .PHONY: top-eco
 top-eco: top-final
@@ -30,7 +32,6 @@ top-eco: top-final
 	for extension in odb sdc spef; do \
 	  cp $(BUILD_DIR)/scp_top/results/6_final.$$extension $(eco_results)/6_0_routed.$$extension; \
 	done
-	$(call run_script,scp_top_eco,flow/scripts/top_eco_clock.tcl)
 	$(call run_script,scp_top_eco,flow/scripts/top_eco_repair.tcl)
 	$(call orfs,scp_top_eco) do-6_final.sdc do-6_report do-gds
 	$(call top_report,6_final,scp_top_eco)

@@ -253,24 +253,35 @@ proc tree_cell {name master input output x y} {
   return $inst
 }
 
-# Puts a pad buffer in front of a tree cell, next to it. Pads are numbered
-# from the tree cell's name.
-proc pad_in_front {inst pad_master} {
+# Puts a pad buffer in front of a tree cell or behind it, next to it. Pads
+# are numbered from the tree cell's name. A net named like its pad would be
+# a second declaration of one name in the netlist, so the H-tree's pad nets
+# take the clock_ prefix of the tree's nets, and others a _net suffix.
+proc pad_tree_cell {inst pad_master side} {
   set block [ord::get_db_block]
-  set input [$inst findITerm A]
-  set net [$input getNet]
   set index 1
   while {[$block findInst [$inst getName]_pad$index] ne "NULL"} {
     incr index
   }
-  # The net takes the clock_ prefix of the tree's nets: a net named like the
-  # pad itself is a second declaration of one name in the netlist.
-  regsub {^htree_} [$inst getName] clock_ net_name
-  set pad_net [clock_net ${net_name}_pad$index]
-  $input disconnect
-  $input connect $pad_net
+  set pad [$inst getName]_pad$index
+  if {![regsub {^htree_} $pad clock_ net_name]} {
+    set net_name ${pad}_net
+  }
+  set pad_net [clock_net $net_name]
+  set iterm [$inst findITerm [expr {$side eq "front" ? "A" : "Y"}]]
+  set net [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $pad_net
   lassign [box_center [$inst getBBox]] x y
-  tree_cell [$inst getName]_pad$index $pad_master $net $pad_net $x $y
+  if {$side eq "front"} {
+    tree_cell $pad $pad_master $net $pad_net $x $y
+  } else {
+    tree_cell $pad $pad_master $pad_net $net $x $y
+  }
+}
+
+proc pad_in_front {inst pad_master} {
+  pad_tree_cell $inst $pad_master front
 }
 
 # takes out the pad right in front of a tree cell
