@@ -418,8 +418,7 @@ net. Each root is then padded with ``BUFx4f`` buffers until its registers'
 mean arrival, averaged over SS and FF, matches that of the partitions'
 registers, which is the tap's arrival plus the partition's clock tree path
 from its Liberty view; the gate's registers are padded in front of the gate
-first. The H-tree and its pads are fixed and kept from repair, and global
-routing keeps every clock net above the leaf level on M6 and M7.
+first. The H-tree and its pads are fixed and kept from repair.
 
 The figures below are measured after the clock tree step, with estimated
 parasitics, and with one corner loaded at a time, because with both the gated
@@ -449,23 +448,41 @@ clock takes the other corner's delays up to its gate.
      - 34 ps
      - 30 ps
 
-Routed, the sub-trees came out far from this estimate. Global routing kept
-their upper nets on M6 and M7, and the buses fill the center channel's M6,
-so those nets went round through the lane block's south half: one of them
-ran 502 um of wire for 86 um of extent, with 3 to 3.5 kohm to its leaf
-buffers. With the extracted parasitics, the top's registers on ``clk``
-arrived from 289 to 503 ps at SS, against 392 to 458 ps for the partitions'
-registers. The H-tree's branches detour as well, which puts the taps at
-about 237 ps at SS, but the taps stay within 15 ps of each other.
+The clock is routed before any other net, in two passes of global and
+detailed routing (``flow/scripts/top_htree_route.tcl``). The H-tree goes
+first and stays on M6 and M7, apart from the short drops to the pins: its
+trunk is 111 um of M6 and 114 um of M7, and its branch 158 um of M6 along
+the center channel. The sub-trees follow with M4 and M5 allowed, which the
+channels have free. The buses then route round the clock. Routed in one pass
+with the buses, the clock went round the center channel, whose M6 the buses
+fill. With the clock's M6 and M7 rule, one sub-tree net ran 502 um of wire
+for 86 um of extent, and with M4 and M5 allowed the center sub-tree still
+reached 443 ps at SS in the global-route estimate.
 
-Two ECO stages on the routed top are written to correct this (``make
-top-eco``). The second does not yet run to the end (see the run record of
-the top's ECO). The first
-(``flow/scripts/top_eco_clock.tcl``) removes the wires of the sub-trees'
-upper nets and routes them again with M4 and M5 allowed, which the channels
-have free. The H-tree itself stays as routed, on M6 and M7. The second
-(``flow/scripts/top_eco_repair.tcl``) pads each sub-tree root with
-``BUFx4f`` buffers to the partitions' mean register arrival at SS, reads the
+Extracted on its own, the routed clock gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+   * - Taps
+     - 120.3 to 125.7 ps
+     - 79.2 to 83.7 ps
+   * - Partitions' registers, mean
+     - 284.6 ps
+     - 181.6 ps
+   * - Top's registers on ``clk``
+     - 264.2 to 296.7 ps
+     - 165.2 to 198.6 ps
+
+The global router's estimate of a net that already has wires comes out far
+too fast (taps at 80 ps at SS), so hold is not repaired at global routing.
+Slew is, and hold is repaired on the extracted route by the top's ECO stage
+(``make top-eco``, ``flow/scripts/top_eco_repair.tcl``). That stage pads each
+sub-tree with ``BUFx4f`` buffers behind its root and in front of its early
+leaf buffers, to the partitions' mean register arrival at SS, reads the
 constraints again for the port budgets of the padded tree, repairs slew and
 hold, and routes the changed nets. Only new and resized cells move. With both
 corners loaded, the session gives ``axi_clk`` one source latency at both

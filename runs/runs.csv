@@ -11,3 +11,10 @@ frozen_rebuild,2026-12-23,997c77f,scp_top,6_final,36.6,0.0,-134.8,,0,1731.4,,,ro
 top_eco,2026-12-23,934cdbf,scp_top,eco_clock,18.5,0.0,-63.5,,0,,,,sub-tree upper nets routed again on M4 to M7; both corners in one session; center sub-tree 310.7 to 398.5 ps at SS
 top_eco,2026-12-23,934cdbf,scp_top,eco_repair,,,,,,,,,stopped in detailed routing on DRT-1231 (pin without access point); retry stopped on a cell not found
 top_eco,2026-12-23,934cdbf,scp_top,eco_repair_interim,-327.4,-6281.0,-0.2,,0,1782.9,11279,,earlier script without the clock stage and dont-use list; sign-off subset; hold met but setup missed through HB1xp67 wire buffers; not handed over
+top_clock_route,2026-12-24,3163d70,scp_lane,6_final,8.8,0.0,10.4,0,0,3207.0,,,rebuilt from a clean checkout at 4 threads; full sign-off SIGNOFF PASS (setup +10.6 ps; hold +10.4 ps)
+top_clock_route,2026-12-24,3163d70,scp_pairing,6_final,37.9,0.0,12.4,0,0,,,,rebuilt from a clean checkout at 5 threads; the same figures as frozen_rebuild
+top_clock_route,2026-12-24,3163d70,scp_top,5_1_grt,-37.6,-37.6,16.5,13756,,,,,H-tree routed first; estimate after 1668 hold buffers at global route; scripts of this attempt not committed
+top_clock_route,2026-12-24,3163d70,scp_top,5_2_route,,,,,1137,,,,first attempt stopped after 9 iterations of detailed routing; not converging
+top_clock_route,2026-12-24,3691868,scp_top,5_0_clock,,,,,0,,,,whole clock routed first and extracted alone; taps 120.3 to 125.7 ps and top registers 264.2 to 296.7 ps at SS against 284.6 ps
+top_clock_route,2026-12-24,3691868,scp_top,5_1_grt,48.3,0.0,-14.0,13330,,,,,global route of the rest after the routed clock; slew repaired; hold left to the ECO stage; the estimate of the routed clock is too fast
+top_clock_route,2026-12-24,3691868,scp_top,5_2_route,,,,,65,,,,detailed route at 12 threads: 85 violations after 12 iterations in 1 h 10 min; 65 after the 13th (55 min on one thread); still running when recorded

@@ -1,6 +1,10 @@
 Top ECO on the routed database
 ==============================
 
+The first ECO stage below was later replaced by routing the top's clock
+before its other nets (``runs/top_clock_route.rst``), and its script was
+removed.
+
 The routed top of ``runs/frozen_rebuild.rst`` missed hold by up to 134.8 ps
 at FF, and its own registers on ``clk`` arrived from 289 to 503 ps at SS
 against 392 to 458 ps for the partitions' registers. This run found the

@@ -51,8 +51,6 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_grt.tcl
 # The lanes' pin windows leave about 400 units of overflow in the center
 # channel that more rounds do not remove; the detailed router clears it.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
-# hold margin of the repair after global routing, as in the partitions
-export TOP_ROUTE_HOLD_MARGIN = 18
 
 # finishing: M8 and M9 get their resistance, and each corner its parasitics
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/top_final.tcl

@@ -15,11 +15,13 @@ hardened lanes and one hardened pairing partition, with 26 SRAM macros.
 
 Not signed off as a whole. The lane is signed off (SIGNOFF PASS), the
 pairing partition is open on one structure item, and the top misses hold.
-The top's ECO stages are written, and the second of them does not yet run
-to the end (`runs/top_eco.rst`).
-Every level is routed to GDS with no router violation, from the frozen RTL and
-the flow scripts of commit 997c77f. What fails stands in
-`signoff/pending` with its figure.
+Both partitions were rebuilt from a clean checkout of commit 3163d70 and
+routed to GDS with no router violation. The top's flow now routes the clock
+before the other nets (`runs/top_clock_route.rst`), and its detailed route
+had not yet ended when these figures were written, so the top's figures
+below are still those of the routed top of commit 997c77f
+(`runs/frozen_rebuild.rst`). What fails stands in `signoff/pending` with
+its figure.
 
 The RTL is frozen at commit 7735242. Later RTL changes need a reason from a
 report, a review or a failing test.
@@ -30,9 +32,9 @@ report, a review or a failing test.
 | RTL of every level | frozen at 7735242 |
 | testbench | 12 runs, all pass; coverage 100% of lines and branches at every level |
 | mutants | lane 29 of 30 and 17 of 20, pairing partition 27 of 30 and 18 of 20 (frozen RTL, full run), top 29 of 30 and 19 of 20 caught |
-| lane | routed to GDS; its full `signoff run` gives SIGNOFF PASS: 27 checks pass, slack 36 of 36 items (setup +16.0 ps, hold +9.6 ps), DRC, LVS, routing, IR drop, power, equivalence, crossings, gate simulation, bench, coverage and mutants (`runs/frozen_rebuild.rst`) |
-| pairing partition | rebuilt from the frozen RTL and routed to GDS; its full `signoff run` gives SIGNOFF OPEN: 26 checks pass (slack 36 of 36 items, setup +39.3 ps, hold +12.4 ps, electrical, DRC, LVS, routing, IR drop, equivalence, gate simulation, mutants), and structure stays open on the 156 unread `chain_data` bits listed below |
-| top | routed to GDS (detailed route 3 h 56 min at 6 threads); sign-off run only for parasitics, slack, clocks and electrical: setup passes, hold misses by up to 134.8 ps, 197 pins over the slew limit, one port register over the port skew limit |
+| lane | rebuilt from a clean checkout and routed to GDS; its full `signoff run` gives SIGNOFF PASS: 27 checks pass, slack 36 of 36 items (setup +10.6 ps, hold +10.4 ps), DRC, LVS, routing, IR drop, power, equivalence, crossings, gate simulation, bench, coverage and mutants (`runs/top_clock_route.rst`) |
+| pairing partition | rebuilt from the frozen RTL and routed to GDS, and again from a clean checkout with the same figures; its full `signoff run` gives SIGNOFF OPEN: 26 checks pass (slack 36 of 36 items, setup +39.3 ps, hold +12.4 ps, electrical, DRC, LVS, routing, IR drop, equivalence, gate simulation, mutants), and structure stays open on the 156 unread `chain_data` bits listed below |
+| top | with the flow of commit 997c77f, routed to GDS (detailed route 3 h 56 min at 6 threads); sign-off run only for parasitics, slack, clocks and electrical: setup passes, hold misses by up to 134.8 ps, 197 pins over the slew limit, one port register over the port skew limit. With the present flow, the clock routes clean and the rest was still in detailed routing (`runs/top_clock_route.rst`) |
 | flat timing, IR drop across the levels | flat timing run on the routed levels (see Targets); IR drop across the levels not run, since the top's `ir` check has not run |
 | scan shift, four-state reset simulation | both pass on the final netlists of every level (`make scan-shift`, `make reset-xprop XPROP_VIEWS="rtl netlist final"`), all twelve chains shifted |
 | hand-off views | written for both partitions (`make lane-views pairing-views`, slow, fast and typical Liberty) and for the top |
@@ -49,19 +51,20 @@ Known weaknesses:
   write arbitration, pairing job order and hazard stalls), or are equivalent,
   and one is bit 18 of the PAIRS_IN counter, which no run within the bench's
   time limit reaches.
-* The top's sub-trees were balanced on wires estimated on M6 and M7. Routed,
-  their upper nets went round the center channel, whose M6 the buses fill
-  (one net 502 um for 86 um of extent), so the top's own registers on `clk`
-  arrive from 289 to 503 ps at SS against 392 to 458 ps for the partitions'
-  registers, which causes the hold misses from the register block to the
-  distributor. Two ECO stages on the routed top (`make top-eco`,
-  `runs/top_eco.rst`) route those nets again with M4 and M5 allowed, then pad
-  the sub-trees and repair slew and hold. The first stage routes clean and
-  brings the center sub-tree to 311 to 399 ps. The second stage does not yet
-  end: its detailed routing stops on a pin without an access point
-  (DRT-1231), and its retry of that case fails. `make top-eco`, `make
-  top-views` and the top's sign-off therefore stop there, and the figures of
-  the top below are those of the routed top before the ECO.
+* The top routed by the flow of commit 997c77f had its sub-trees' upper
+  clock nets going round the center channel, whose M6 the buses fill (one
+  net 502 um for 86 um of extent), so the top's registers on `clk` arrived
+  from 289 to 503 ps at SS against 392 to 458 ps for the partitions'
+  registers, which causes its hold misses. The flow now routes the whole
+  clock first (H-tree on M6 and M7, sub-trees with M4 and M5 allowed).
+  Extracted alone, that clock puts the top's registers at 264 to 297 ps at
+  SS against 285 ps for the partitions' registers. Detailed routing of the
+  rest converges slowly in the center channel (65 violations after 13
+  iterations, still running), and the ECO stage that pads the sub-trees and
+  repairs hold on the extracted route has not yet run on this flow's top.
+* The global router's estimate of nets that already have wires is far too
+  fast (the H-tree's taps at 80 ps against 120 ps extracted at SS), so hold
+  is not repaired at the top's global route but only in its ECO stage.
 
 The locked planned sizes of the sign-off configuration (40,000 cells for each
 partition and 22,000 for the top) are twice the specification's estimates
@@ -135,7 +138,7 @@ the stages behind changed content.
 | `make lane-place`, `make pairing-place`, `make top-place` | one level through global and detailed placement |
 | `make lane-final`, `make pairing-final` | a partition through clock tree, routing, fill and GDS |
 | `make lane-views`, `make pairing-views` | a partition's hand-off views (GDS, LEF, Liberty for each corner, netlist, SPEF, SDC) |
-| `make top-cts`, `make top-route`, `make top-final`, `make top-eco`, `make top-views` | the top through its H-tree, routing, GDS, the ECO stages on the routed database and views |
+| `make top-cts`, `make top-route`, `make top-final`, `make top-eco`, `make top-views` | the top through its H-tree, the clock routed first and then the rest, GDS, the ECO stage on the routed database (sub-tree pads, slew and hold) and views |
 | `make check-floorplan LEVEL=scp_lane` | the floorplan and scan check on a placed level |
 | `make checks` | flat timing and the targets that the sign-off command does not measure (`doc/signoff.rst`) |
 | `make scan-shift`, `make reset-xprop` | the scan shift simulation and the four-state reset simulation |
@@ -148,10 +151,10 @@ reference model's tests, `signoff run --only lock,design,bench,coverage,mutants`
 at every level, the lane's flow through placement, synthesis of the other
 levels, `signoff run --early` at every level and the floorplan and scan check.
 
-A CI run on a clean checkout of commit 934cdbf, with two threads for each
-check on a machine busy with flow runs, passed all twelve steps in about 76
-minutes. Later commits change only the ECO stage (its scripts and make
-target), documents and records, which CI does not run.
+A CI run on a clean checkout of commit 3691868, with three threads for each
+check on a machine busy with flow runs, passed all twelve steps in about 41
+minutes. Later commits change documents, records and a routing setting of
+the top that CI does not reach.
 The early check of the top runs on its synthesized netlist without the
 partitions' timing views, so paths into and out of the partitions are not
 judged there.
