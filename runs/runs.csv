@@ -17,4 +17,4 @@ top_clock_route,2026-12-24,3163d70,scp_top,5_1_grt,-37.6,-37.6,16.5,13756,,,,,H-
 top_clock_route,2026-12-24,3163d70,scp_top,5_2_route,,,,,1137,,,,first attempt stopped after 9 iterations of detailed routing; not converging
 top_clock_route,2026-12-24,3691868,scp_top,5_0_clock,,,,,0,,,,whole clock routed first and extracted alone; taps 120.3 to 125.7 ps and top registers 264.2 to 296.7 ps at SS against 284.6 ps
 top_clock_route,2026-12-24,3691868,scp_top,5_1_grt,48.3,0.0,-14.0,13330,,,,,global route of the rest after the routed clock; slew repaired; hold left to the ECO stage; the estimate of the routed clock is too fast
-top_clock_route,2026-12-24,3691868,scp_top,5_2_route,,,,,65,,,,detailed route at 12 threads: 85 violations after 12 iterations in 1 h 10 min; 65 after the 13th (55 min on one thread); still running when recorded
+top_clock_route,2026-12-24,3691868,scp_top,5_2_route,,,,,61,,,,detailed route at 12 threads: 85 violations after 12 iterations in 1 h 10 min; 65 after the 13th and 61 after the 14th (55 and 36 min on one thread); stopped as not converging

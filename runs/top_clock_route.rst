@@ -101,11 +101,12 @@ first attempt's (2,805 violations after the first iteration against 4,401,
 
    16523 2805 1822 1388 1092 912 735 588 467 352 252 236 85    iterations 0 to 12, about 4 minutes each
    65                                                          13th iteration (guides tiles), 55 minutes on one thread
+   61                                                          14th iteration (guides tiles), 36 minutes on one thread
 
 The remaining violations are M2 and M3 shorts, end-of-line and spacing
-markers in the center channel. The run was still in its 14th iteration when
-this record was written, so no routed database, GDS, final report or
-sign-off figure of the top comes from this flow yet. The top's figures of
+markers in the center channel. The run was stopped in its 15th iteration,
+since it was no longer converging, so no routed database, GDS, final report
+or sign-off figure of the top comes from this flow yet. The top's figures of
 the README are still those of ``runs/frozen_rebuild.rst``.
 
 Not done here: the top's finish, its ECO stage (pads and hold on the

@@ -18,7 +18,7 @@ pairing partition is open on one structure item, and the top misses hold.
 Both partitions were rebuilt from a clean checkout of commit 3163d70 and
 routed to GDS with no router violation. The top's flow now routes the clock
 before the other nets (`runs/top_clock_route.rst`), and its detailed route
-had not yet ended when these figures were written, so the top's figures
+stopped converging at 61 violations in the center channel, so the top's figures
 below are still those of the routed top of commit 997c77f
 (`runs/frozen_rebuild.rst`). What fails stands in `signoff/pending` with
 its figure.
@@ -34,7 +34,7 @@ report, a review or a failing test.
 | mutants | lane 29 of 30 and 17 of 20, pairing partition 27 of 30 and 18 of 20 (frozen RTL, full run), top 29 of 30 and 19 of 20 caught |
 | lane | rebuilt from a clean checkout and routed to GDS; its full `signoff run` gives SIGNOFF PASS: 27 checks pass, slack 36 of 36 items (setup +10.6 ps, hold +10.4 ps), DRC, LVS, routing, IR drop, power, equivalence, crossings, gate simulation, bench, coverage and mutants (`runs/top_clock_route.rst`) |
 | pairing partition | rebuilt from the frozen RTL and routed to GDS, and again from a clean checkout with the same figures; its full `signoff run` gives SIGNOFF OPEN: 26 checks pass (slack 36 of 36 items, setup +39.3 ps, hold +12.4 ps, electrical, DRC, LVS, routing, IR drop, equivalence, gate simulation, mutants), and structure stays open on the 156 unread `chain_data` bits listed below |
-| top | with the flow of commit 997c77f, routed to GDS (detailed route 3 h 56 min at 6 threads); sign-off run only for parasitics, slack, clocks and electrical: setup passes, hold misses by up to 134.8 ps, 197 pins over the slew limit, one port register over the port skew limit. With the present flow, the clock routes clean and the rest was still in detailed routing (`runs/top_clock_route.rst`) |
+| top | with the flow of commit 997c77f, routed to GDS (detailed route 3 h 56 min at 6 threads); sign-off run only for parasitics, slack, clocks and electrical: setup passes, hold misses by up to 134.8 ps, 197 pins over the slew limit, one port register over the port skew limit. With the present flow, the clock routes clean and the rest stalled at 61 violations in detailed routing (`runs/top_clock_route.rst`) |
 | flat timing, IR drop across the levels | flat timing run on the routed levels (see Targets); IR drop across the levels not run, since the top's `ir` check has not run |
 | scan shift, four-state reset simulation | both pass on the final netlists of every level (`make scan-shift`, `make reset-xprop XPROP_VIEWS="rtl netlist final"`), all twelve chains shifted |
 | hand-off views | written for both partitions (`make lane-views pairing-views`, slow, fast and typical Liberty) and for the top |
@@ -59,8 +59,8 @@ Known weaknesses:
   clock first (H-tree on M6 and M7, sub-trees with M4 and M5 allowed).
   Extracted alone, that clock puts the top's registers at 264 to 297 ps at
   SS against 285 ps for the partitions' registers. Detailed routing of the
-  rest converges slowly in the center channel (65 violations after 13
-  iterations, still running), and the ECO stage that pads the sub-trees and
+  rest stalls in the center channel (61 violations after 14 iterations,
+  then stopped), and the ECO stage that pads the sub-trees and
   repairs hold on the extracted route has not yet run on this flow's top.
 * The global router's estimate of nets that already have wires is far too
   fast (the H-tree's taps at 80 ps against 120 ps extracted at SS), so hold
