@@ -48,9 +48,10 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M6
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_grt.tcl
-# The lanes' pin windows leave about 400 units of overflow in the center
-# channel that more rounds do not remove; the detailed router clears it.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+# Ten rounds left over 13,000 units of overflow in the center channel, which
+# the detailed router then took hours to clear; thirty sent the surplus round
+# the lane block and left none.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -allow_congestion -verbose
 
 # finishing: M8 and M9 get their resistance, and each corner its parasitics
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/top_final.tcl

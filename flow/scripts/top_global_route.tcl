@@ -38,7 +38,9 @@ foreach net [$block getNets] {
 }
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
-detailed_placement
+# Wire buffers of nets routed over a partition land on it, up to half a lane
+# from the nearest row.
+detailed_placement -max_displacement {1000 400}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
