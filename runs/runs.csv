@@ -18,3 +18,7 @@ top_clock_route,2026-12-24,3163d70,scp_top,5_2_route,,,,,1137,,,,first attempt s
 top_clock_route,2026-12-24,3691868,scp_top,5_0_clock,,,,,0,,,,whole clock routed first and extracted alone; taps 120.3 to 125.7 ps and top registers 264.2 to 296.7 ps at SS against 284.6 ps
 top_clock_route,2026-12-24,3691868,scp_top,5_1_grt,48.3,0.0,-14.0,13330,,,,,global route of the rest after the routed clock; slew repaired; hold left to the ECO stage; the estimate of the routed clock is too fast
 top_clock_route,2026-12-24,3691868,scp_top,5_2_route,,,,,61,,,,detailed route at 12 threads: 85 violations after 12 iterations in 1 h 10 min; 65 after the 13th and 61 after the 14th (55 and 36 min on one thread); stopped as not converging
+top_global_route,2026-12-24,3691868,scp_top,5_1_grt,,,,13165,,,,,probe from the tree without the clock routed first; 10 congestion rounds; the routed clock does not cause the overflow
+top_global_route,2026-12-24,uncommitted,scp_top,5_1_grt,,,,11483,,,,,probe with the hit buffer held in the west channel by a region; 30 rounds; dropped
+top_global_route,2026-12-24,1b52a12,scp_top,5_1_grt,-105.0,-610.1,-13.9,0,,,,,30 congestion rounds; wire length 358098 um against 259833 um; hold left to the ECO stage
+top_global_route,2026-12-24,1b52a12,scp_top,6_final,-149.5,-497.5,-3.1,,0,,,,detailed route clean in 13 min at 12 threads; flow report one corner a session; hold +23.6 ps SS and -3.1 ps FF; tap spread 11.3 ps SS and 12.5 ps FF; register skew across the levels 69.8 ps SS

@@ -1,0 +1,141 @@
+Top global route without overflow
+=================================
+
+The top of ``runs/top_clock_route.rst`` (placement, tree and routed clock of
+commit 3691868) left 13,330 units of global-route overflow in the center
+channel, and its detailed route stalled at 61 violations. This run found the
+cause at global route and routed the top clean.
+
+Cause
+-----
+
+Short global routes (about 4 to 12 minutes each, 1 to 4 threads) on the same
+placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Start
+     - Rounds
+     - Overflow
+     - Wire length
+   * - tree, clock on M6 and M7 only, nothing routed before
+     - 10
+     - 13,848
+     -
+   * - tree, clock on M4 to M7, nothing routed before
+     - 10
+     - 13,165
+     -
+   * - clock routed first (the flow of commit 3691868)
+     - 10
+     - 13,330
+     - 259,833 um
+   * - clock routed first
+     - 30
+     - 0
+     - 366,065 um
+
+Routing the clock first does not cause the overflow. Ten congestion rounds
+are too few: the router stops with the center channel's M4 and M6 over
+capacity, while the channel's M2 and the M6 above the lanes have room. With
+thirty rounds the surplus goes round the lane block and through the south
+channel, for 41% more wire.
+
+Three other ideas were tried and dropped:
+
+* The hit buffer held in the west channel by a placement region, as the plan
+  places it. Its registers had spread along the center channel as far as the
+  pairing partition. With the region the center channel kept only 129 um2 of
+  cells (about 900 um2 before), but the overflow rose to 18,354 at ten rounds
+  and 11,483 at thirty, since the bus to the lanes then starts at the west
+  end. The first attempt also failed detailed placement (DPL-0036, 155 cells),
+  because the placer keeps every cell outside a region's group out of it.
+  Not committed.
+* The router's ``-use_cugr`` mode: 4 seconds, 8,853 units of wire overflow
+  and -252 ps of estimated setup slack at SS.
+* ``-critical_nets_percentage 10`` with thirty rounds: the same routes and
+  wire length as without it.
+
+Run
+---
+
+``flow/scripts/top_global_route.tcl`` with thirty rounds
+(``GLOBAL_ROUTE_ARGS`` of the top), commit 1b52a12, at 12 threads. The slew
+repair then added 275 buffers on 165 nets. Two of them, on nets routed over
+a lane, were more than the detailed placer's default reach from a row
+(DPL-0036 on ``wire4896`` and ``wire4866``), so the legalization there now
+allows 1,000 sites and 400 rows. After it:
+
+.. code-block:: text
+
+   Total          3915615         64307            1.64%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 358098 um
+   repaired slow: setup WNS -105.0 ps, TNS -610.1 ps; hold WNS -13.9 ps, TNS -106.5 ps
+   repaired fast: setup WNS 107.7 ps, TNS 0.0 ps; hold WNS -11.4 ps, TNS -160.3 ps
+
+Detailed routing (the flow's step, 12 threads) ended clean in 13 minutes:
+
+.. code-block:: text
+
+   violations by iteration: 9761 1017 608 54 14 10 10 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Ten rounds
+     - Thirty rounds
+   * - Global-route overflow
+     - 13,330
+     - 0
+   * - Wire length after global route
+     - 259,833 um
+     - 358,098 um
+   * - Setup WNS at SS, global-route estimate after slew repair
+     - +48.3 ps
+     - -105.0 ps
+   * - Detailed route
+     - 61 violations after 14 iterations, stopped
+     - 0 violations after 8 iterations, 13 minutes
+
+Routed top
+----------
+
+The flow's finish wrote the GDS. The top's own report, one corner in each
+session (``reports/top_6_final_*.rpt``):
+
+.. code-block:: text
+
+   slow: setup WNS -149.5 ps, TNS -497.5 ps; hold WNS 23.6 ps, TNS 0.0 ps
+   slow: taps u_lane0 135.8, u_lane1 146.4, u_lane2 135.9, u_lane3 146.4, u_pairing 147.2 ps; spread 11.3 ps
+   slow: insertion delay 328.0 ps, 352.7 ps through the clock gate; register skew across the levels 69.8 ps
+   fast: setup WNS 76.1 ps, TNS 0.0 ps; hold WNS -3.1 ps, TNS -18.2 ps
+   fast: taps u_lane0 88.9, u_lane1 98.6, u_lane2 88.9, u_lane3 98.6, u_pairing 101.4 ps; spread 12.5 ps
+
+``signoff run --only parasitics,slack,clocks,electrical`` on this database
+(a copy of ``signoff/scp_top.toml`` pointed at ``6_final``):
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.14946 ns (at least 0), u_registers.control_enable$_SDFFE_PN1P_/QN to u_credit.hit_credit$_SDFF_PN0_/D; 6 of 5762 endpoints miss, by 0.5016 ns in all
+   fail hold/func/FF: -0.002638 ns (at least 0), u_hit_buffer.entry[1][38]$_DFFE_PP_/QN to u_hit_buffer.entry[1][182]$_DFFE_PP_/SI; 2 of 5762 endpoints miss, by 0.003137 ns in all
+   fail slew/func/SS: 56 pins over; worst _13597_/A 0.5306 ns (at most 0.32)
+   fail slew/func/TT: 63.607 ps (at most 60), u_registers.read_address[1]$_DFFE_PP_/CLK; 1 of 2329 pins over
+   PASS  parasitics   3 of 3 items passed
+
+Against the routed top of ``runs/frozen_rebuild.rst``, hold at FF went from
+-134.8 ps on 186 endpoints to -2.6 ps on 2, and the port skew item passes
+(the reset pin register was 77.9 ps early before).
+
+Open
+----
+
+The detours cost setup. Before the slew repair the estimate's worst paths
+were the register block's ``control_enable`` to the credit register
+(-134.9 ps) and a lane's ``chains_dropped`` to ``s_axi_rdata`` (-45.0 ps),
+each through wires of 100 to 270 ps, and sign-off finds the same paths
+on the routed top. No setup repair runs on the routed top yet. The ECO
+stage (sub-tree pads, slew and hold on the extracted route), the top's
+views, its full sign-off run, flat timing with this top and IR drop across
+the levels had not ended when this record was written.

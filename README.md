@@ -14,14 +14,15 @@ hardened lanes and one hardened pairing partition, with 26 SRAM macros.
 ## Status
 
 Not signed off as a whole. The lane is signed off (SIGNOFF PASS), the
-pairing partition is open on one structure item, and the top misses hold.
-Both partitions were rebuilt from a clean checkout of commit 3163d70 and
-routed to GDS with no router violation. The top's flow now routes the clock
-before the other nets (`runs/top_clock_route.rst`), and its detailed route
-stopped converging at 61 violations in the center channel, so the top's figures
-below are still those of the routed top of commit 997c77f
-(`runs/frozen_rebuild.rst`). What fails stands in `signoff/pending` with
-its figure.
+pairing partition is open on one structure item, and the top misses setup
+by 149.5 ps on six endpoints. Both partitions were rebuilt from a clean
+checkout of commit 3163d70 and routed to GDS with no router violation. The
+top is routed to GDS with the flow of commit 1b52a12: its clock is routed
+first, and its global route now takes thirty congestion rounds and leaves
+no overflow, so detailed routing ends clean in 13 minutes
+(`runs/top_global_route.rst`). The detours that this takes cost the setup
+slack. The top's figures below come from that database, before its ECO
+stage. What fails stands in `signoff/pending` with its figure.
 
 The RTL is frozen at commit 7735242. Later RTL changes need a reason from a
 report, a review or a failing test.
@@ -34,7 +35,7 @@ report, a review or a failing test.
 | mutants | lane 29 of 30 and 17 of 20, pairing partition 27 of 30 and 18 of 20 (frozen RTL, full run), top 29 of 30 and 19 of 20 caught |
 | lane | rebuilt from a clean checkout and routed to GDS; its full `signoff run` gives SIGNOFF PASS: 27 checks pass, slack 36 of 36 items (setup +10.6 ps, hold +10.4 ps), DRC, LVS, routing, IR drop, power, equivalence, crossings, gate simulation, bench, coverage and mutants (`runs/top_clock_route.rst`) |
 | pairing partition | rebuilt from the frozen RTL and routed to GDS, and again from a clean checkout with the same figures; its full `signoff run` gives SIGNOFF OPEN: 26 checks pass (slack 36 of 36 items, setup +39.3 ps, hold +12.4 ps, electrical, DRC, LVS, routing, IR drop, equivalence, gate simulation, mutants), and structure stays open on the 156 unread `chain_data` bits listed below |
-| top | with the flow of commit 997c77f, routed to GDS (detailed route 3 h 56 min at 6 threads); sign-off run only for parasitics, slack, clocks and electrical: setup passes, hold misses by up to 134.8 ps, 197 pins over the slew limit, one port register over the port skew limit. With the present flow, the clock routes clean and the rest stalled at 61 violations in detailed routing (`runs/top_clock_route.rst`) |
+| top | routed to GDS with the flow of commit 1b52a12, no router violation; `signoff run --only parasitics,slack,clocks,electrical` on it: setup -149.5 ps at SS on 6 of 5,762 endpoints (detoured wires from the register block), hold -2.6 ps at FF on 2 scan links, 56 pins over the slew limit, one register clock pin at 63.6 ps against 60 ps at TT; port skew passes. Its ECO stage (sub-tree pads, slew and hold on the extracted route) has not yet given figures |
 | flat timing, IR drop across the levels | flat timing run on the routed levels (see Targets); IR drop across the levels not run, since the top's `ir` check has not run |
 | scan shift, four-state reset simulation | both pass on the final netlists of every level (`make scan-shift`, `make reset-xprop XPROP_VIEWS="rtl netlist final"`), all twelve chains shifted |
 | hand-off views | written for both partitions (`make lane-views pairing-views`, slow, fast and typical Liberty) and for the top |
@@ -51,17 +52,12 @@ Known weaknesses:
   write arbitration, pairing job order and hazard stalls), or are equivalent,
   and one is bit 18 of the PAIRS_IN counter, which no run within the bench's
   time limit reaches.
-* The top routed by the flow of commit 997c77f had its sub-trees' upper
-  clock nets going round the center channel, whose M6 the buses fill (one
-  net 502 um for 86 um of extent), so the top's registers on `clk` arrived
-  from 289 to 503 ps at SS against 392 to 458 ps for the partitions'
-  registers, which causes its hold misses. The flow now routes the whole
-  clock first (H-tree on M6 and M7, sub-trees with M4 and M5 allowed).
-  Extracted alone, that clock puts the top's registers at 264 to 297 ps at
-  SS against 285 ps for the partitions' registers. Detailed routing of the
-  rest stalls in the center channel (61 violations after 14 iterations,
-  then stopped), and the ECO stage that pads the sub-trees and
-  repairs hold on the extracted route has not yet run on this flow's top.
+* The top's global route reaches no overflow only by sending part of the
+  center channel's traffic round the lane block (358,098 um of wire against
+  259,833 um with ten rounds and 13,330 units of overflow). Wires of 100 to
+  270 ps on the register block's nets then make the setup misses. Holding
+  the hit buffer in the west channel by a placement region did not help
+  (11,483 units of overflow at thirty rounds).
 * The global router's estimate of nets that already have wires is far too
   fast (the H-tree's taps at 80 ps against 120 ps extracted at SS), so hold
   is not repaired at the top's global route but only in its ECO stage.
@@ -74,9 +70,12 @@ corrected in `doc/plan.rst`, Size.
 
 ## Targets
 
-Routed figures are from `runs/frozen_rebuild.rst` (flow scripts of commit
-997c77f), from the flow's final report with extracted parasitics, and for the
-top also from `signoff run --only parasitics,slack,clocks,electrical`.
+Routed figures of the partitions are from `runs/frozen_rebuild.rst` (flow
+scripts of commit 997c77f), from the flow's final report with extracted
+parasitics. The top's are from `runs/top_global_route.rst` (commit 1b52a12),
+from `signoff run --only parasitics,slack,clocks,electrical` and from the
+top's own report with one corner in each session (tap spread, insertion
+delay, register skew).
 Utilization, channels, SLVT share, hold buffers, flat timing, tap spread and
 register skew are from `make check-layout` and `make flat-timing` on these
 databases. Placement figures are from `runs/first_placement.rst` (commit 0ab0cd1). Bench
@@ -85,21 +84,21 @@ commit 9c00575.
 
 | target | limit | measured | state |
 |---|---|---|---|
-| core clock, setup at SS | 938 ps | lane +17.1 ps, pairing +37.9 ps, top +36.6 ps, all routed | met at every level alone |
-| hold at SS and FF | 0 ps, 8 ps margin in a partition | lane +27.8 / +9.6 ps, pairing +38.0 / +12.4 ps; top -126.0 / -134.8 ps (sign-off) | open at the top |
+| core clock, setup at SS | 938 ps | lane +17.1 ps, pairing +37.9 ps; top -149.5 ps (sign-off, 6 of 5,762 endpoints, register block to the credit register and lane status to `s_axi_rdata`) | open at the top |
+| hold at SS and FF | 0 ps, 8 ps margin in a partition | lane +27.8 / +9.6 ps, pairing +38.0 / +12.4 ps; top +23.6 ps at SS (top's report) / -2.6 ps at FF (sign-off, 2 scan links) | open at the top |
 | throughput | 32 cycles per pair | 32.0 (`workload` run, also over eight chain shapes) | met |
 | credit latency with a 7-cycle seeder | 5 cycles | at most 5 (`credit7` run asserts it) | met in simulation |
 | size | about 111,000 cells | 120,773 at synthesis with 4 comparators | planned size corrected to 121,000 (`doc/plan.rst`, Size) |
 | lane utilization | 54% | 54.1% at the start, 56.9% routed (`make check-layout`) | met |
 | pairing utilization | 52% | 52.2% at the start with the width held for the top, 55.4% routed | met |
 | top channels | at most 12 um | west 11.66, center 10.96, south 10.80, between lanes 4.05, lanes to pairing 8.36 um | met |
-| SLVT share | at most 35% of cells | lane 5.6%, pairing 7.8%, top 3.8%, 5.9% of all 136,871 cells (routed) | met |
-| tap arrival spread | 20 ps | 14.3 ps at SS, 15.4 ps at FF (flat timing) | met |
-| insertion delay | 595 ps, 714 ps through the divider | 502.9 ps, 335.8 ps through the gate at SS (routed top) | met |
-| register skew across the levels | 100 ps | `clk` 213.8 ps at SS, `axi_clk` 43.5 ps at FF (flat timing) | open |
-| hold buffers | under 10% of cell area | lane 5.94%, pairing 7.09%, top 3.53% of each level's cell area (routed) | met |
+| SLVT share | at most 35% of cells | lane 5.6%, pairing 7.8%, top 3.8%, 5.9% of all 136,871 cells (routed, top of commit 997c77f) | met |
+| tap arrival spread | 20 ps | 11.3 ps at SS, 12.5 ps at FF (top's report, routed top of 1b52a12) | met |
+| insertion delay | 595 ps, 714 ps through the divider | 328.0 ps, 352.7 ps through the gate at SS (top's report, routed top of 1b52a12) | met |
+| register skew across the levels | 100 ps | `clk` and `axi_clk` registers of all levels within 69.8 ps at SS and 71.9 ps at FF (top's report with the partitions' tree delays, routed top of 1b52a12); flat timing of the top of 997c77f gave 213.8 ps | met in the top's report, not yet in flat timing |
+| hold buffers | under 10% of cell area | lane 5.94%, pairing 7.09%, top 3.53% of each level's cell area (routed, top of commit 997c77f) | met |
 | static IR drop | 3% per rail (1.0% partition, 2.0% top) | lane and pairing pass their `ir` check at 1.0%; top not run | open |
-| flat timing with extracted parasitics | every target above | setup -3.6 ps at SS (`hit_data[88]` to the hit buffer), hold -134.8 ps at FF (register block to distributor); across partition boundaries hold +38.7 ps distributor to lane, +51.0 ps lane to pairing, +86.5 ps pairing to the pair output at FF | open |
+| flat timing with extracted parasitics | every target above | top of commit 997c77f: setup -3.6 ps at SS (`hit_data[88]` to the hit buffer), hold -134.8 ps at FF (register block to distributor); across partition boundaries hold +38.7 ps distributor to lane, +51.0 ps lane to pairing, +86.5 ps pairing to the pair output at FF; not yet run on the top of 1b52a12 | open |
 
 ## Layout of the repository
 
