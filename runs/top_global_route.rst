@@ -128,6 +128,27 @@ Against the routed top of ``runs/frozen_rebuild.rst``, hold at FF went from
 -134.8 ps on 186 endpoints to -2.6 ps on 2, and the port skew item passes
 (the reset pin register was 77.9 ps early before).
 
+Flat timing with this top (``TOP_DIR`` set to the sign-off run's folder,
+``make flat-timing``):
+
+.. code-block:: text
+
+   session     setup WNS    setup TNS   hold WNS     hold TNS
+   func_SS        -433.1      -8413.1       23.6          0.0
+   func_FF         -67.1       -227.8       -7.9       -178.4
+   lane_to_pairing      func_SS   setup   -433.1  u_lane2/u_output.chain_data[60]$_DFFE_PP_/QN -> u_pairing/u_intake.buffer_data[700]$_DFFE_PP_/D
+   distributor_to_lane  func_SS   setup    -67.5  u_distributor.lane_hit_data[119]$_DFF_P_/QN -> u_lane1/u_intake.beat[119]$_DFF_P_/D
+   CHECK tap_spread PASS 10.7 ps (func_SS), 11.5 ps (func_FF) (at most 20)
+   CHECK insertion_delay PASS clk 337.0 ps (func_SS, at most 595), axi_clk 352.7 ps (func_SS, at most 714)
+   CHECK register_skew PASS clk 65.2 ps (func_SS), axi_clk 65.5 ps (func_FF) (at most 100)
+
+Register skew across the levels passes for the first time (213.8 ps with the
+top of ``runs/frozen_rebuild.rst``). The chain buses miss setup in flat
+timing by far more than the top's own sign-off run shows with the
+partitions' Liberty views (worst -149.5 ps, on another path). The
+difference has not been traced yet. The flat hold misses are at the hit and
+scan input ports.
+
 Open
 ----
 
@@ -137,5 +158,5 @@ were the register block's ``control_enable`` to the credit register
 each through wires of 100 to 270 ps, and sign-off finds the same paths
 on the routed top. No setup repair runs on the routed top yet. The ECO
 stage (sub-tree pads, slew and hold on the extracted route), the top's
-views, its full sign-off run, flat timing with this top and IR drop across
-the levels had not ended when this record was written.
+views, its full sign-off run and IR drop across the levels had not ended
+when this record was written.

@@ -15,7 +15,7 @@ hardened lanes and one hardened pairing partition, with 26 SRAM macros.
 
 Not signed off as a whole. The lane is signed off (SIGNOFF PASS), the
 pairing partition is open on one structure item, and the top misses setup
-by 149.5 ps on six endpoints. Both partitions were rebuilt from a clean
+by 149.5 ps on six endpoints alone and by 433.1 ps in flat timing. Both partitions were rebuilt from a clean
 checkout of commit 3163d70 and routed to GDS with no router violation. The
 top is routed to GDS with the flow of commit 1b52a12: its clock is routed
 first, and its global route now takes thirty congestion rounds and leaves
@@ -36,7 +36,7 @@ report, a review or a failing test.
 | lane | rebuilt from a clean checkout and routed to GDS; its full `signoff run` gives SIGNOFF PASS: 27 checks pass, slack 36 of 36 items (setup +10.6 ps, hold +10.4 ps), DRC, LVS, routing, IR drop, power, equivalence, crossings, gate simulation, bench, coverage and mutants (`runs/top_clock_route.rst`) |
 | pairing partition | rebuilt from the frozen RTL and routed to GDS, and again from a clean checkout with the same figures; its full `signoff run` gives SIGNOFF OPEN: 26 checks pass (slack 36 of 36 items, setup +39.3 ps, hold +12.4 ps, electrical, DRC, LVS, routing, IR drop, equivalence, gate simulation, mutants), and structure stays open on the 156 unread `chain_data` bits listed below |
 | top | routed to GDS with the flow of commit 1b52a12, no router violation; `signoff run --only parasitics,slack,clocks,electrical` on it: setup -149.5 ps at SS on 6 of 5,762 endpoints (detoured wires from the register block), hold -2.6 ps at FF on 2 scan links, 56 pins over the slew limit, one register clock pin at 63.6 ps against 60 ps at TT; port skew passes. Its ECO stage (sub-tree pads, slew and hold on the extracted route) has not yet given figures |
-| flat timing, IR drop across the levels | flat timing run on the routed levels (see Targets); IR drop across the levels not run, since the top's `ir` check has not run |
+| flat timing, IR drop across the levels | flat timing run with the routed top of 1b52a12 (see Targets): tap spread, insertion delay and register skew pass, setup misses by 433.1 ps on the chain buses; IR drop across the levels not run, since the top's `ir` check has not run |
 | scan shift, four-state reset simulation | both pass on the final netlists of every level (`make scan-shift`, `make reset-xprop XPROP_VIEWS="rtl netlist final"`), all twelve chains shifted |
 | hand-off views | written for both partitions (`make lane-views pairing-views`, slow, fast and typical Liberty) and for the top |
 
@@ -58,6 +58,11 @@ Known weaknesses:
   270 ps on the register block's nets then make the setup misses. Holding
   the hit buffer in the west channel by a placement region did not help
   (11,483 units of overflow at thirty rounds).
+* Flat timing of the routed top of 1b52a12 misses setup by 433.1 ps from a
+  lane's chain bus into the pairing partition, while the top's own sign-off
+  run, which times the partitions by their Liberty views, reports its worst
+  path at -149.5 ps elsewhere. The cause of the difference has not been
+  traced yet.
 * The global router's estimate of nets that already have wires is far too
   fast (the H-tree's taps at 80 ps against 120 ps extracted at SS), so hold
   is not repaired at the top's global route but only in its ECO stage.
@@ -76,9 +81,10 @@ parasitics. The top's are from `runs/top_global_route.rst` (commit 1b52a12),
 from `signoff run --only parasitics,slack,clocks,electrical` and from the
 top's own report with one corner in each session (tap spread, insertion
 delay, register skew).
-Utilization, channels, SLVT share, hold buffers, flat timing, tap spread and
-register skew are from `make check-layout` and `make flat-timing` on these
-databases. Placement figures are from `runs/first_placement.rst` (commit 0ab0cd1). Bench
+Utilization, channels, SLVT share and hold buffers are from `make
+check-layout` on those databases (the top of 997c77f). Flat timing, tap
+spread, insertion delay and register skew are from `make flat-timing` with
+the routed top of 1b52a12 and the routed partitions. Placement figures are from `runs/first_placement.rst` (commit 0ab0cd1). Bench
 figures are from `signoff run --only bench,coverage,mutants` with the bench of
 commit 9c00575.
 
@@ -93,12 +99,12 @@ commit 9c00575.
 | pairing utilization | 52% | 52.2% at the start with the width held for the top, 55.4% routed | met |
 | top channels | at most 12 um | west 11.66, center 10.96, south 10.80, between lanes 4.05, lanes to pairing 8.36 um | met |
 | SLVT share | at most 35% of cells | lane 5.6%, pairing 7.8%, top 3.8%, 5.9% of all 136,871 cells (routed, top of commit 997c77f) | met |
-| tap arrival spread | 20 ps | 11.3 ps at SS, 12.5 ps at FF (top's report, routed top of 1b52a12) | met |
-| insertion delay | 595 ps, 714 ps through the divider | 328.0 ps, 352.7 ps through the gate at SS (top's report, routed top of 1b52a12) | met |
-| register skew across the levels | 100 ps | `clk` and `axi_clk` registers of all levels within 69.8 ps at SS and 71.9 ps at FF (top's report with the partitions' tree delays, routed top of 1b52a12); flat timing of the top of 997c77f gave 213.8 ps | met in the top's report, not yet in flat timing |
+| tap arrival spread | 20 ps | 10.7 ps at SS, 11.5 ps at FF (flat timing, top of 1b52a12) | met |
+| insertion delay | 595 ps, 714 ps through the divider | 337.0 ps, 352.7 ps through the gate at SS (flat timing, top of 1b52a12) | met |
+| register skew across the levels | 100 ps | `clk` 65.2 ps at SS, `axi_clk` 65.5 ps at FF (flat timing, top of 1b52a12) | met |
 | hold buffers | under 10% of cell area | lane 5.94%, pairing 7.09%, top 3.53% of each level's cell area (routed, top of commit 997c77f) | met |
 | static IR drop | 3% per rail (1.0% partition, 2.0% top) | lane and pairing pass their `ir` check at 1.0%; top not run | open |
-| flat timing with extracted parasitics | every target above | top of commit 997c77f: setup -3.6 ps at SS (`hit_data[88]` to the hit buffer), hold -134.8 ps at FF (register block to distributor); across partition boundaries hold +38.7 ps distributor to lane, +51.0 ps lane to pairing, +86.5 ps pairing to the pair output at FF; not yet run on the top of 1b52a12 | open |
+| flat timing with extracted parasitics | every target above | top of 1b52a12: setup -433.1 ps at SS (lane 2 chain bus to the pairing partition), -67.1 ps at FF; hold -7.9 ps at FF (hit and scan ports to the hit buffer); across partition boundaries at SS setup -67.5 ps distributor to lane, -433.1 ps lane to pairing, +202.7 ps pairing to the pair output, hold at FF +52.1, +79.1 and +76.1 ps | open |
 
 ## Layout of the repository
 
