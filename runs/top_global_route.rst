@@ -145,8 +145,19 @@ Flat timing with this top (``TOP_DIR`` set to the sign-off run's folder,
 Register skew across the levels passes for the first time (213.8 ps with the
 top of ``runs/frozen_rebuild.rst``). The chain buses miss setup in flat
 timing by far more than the top's own sign-off run shows with the
-partitions' Liberty views (worst -149.5 ps, on another path). The
-difference has not been traced yet. The flat hold misses are at the hit and
+partitions' Liberty views (worst -149.5 ps, on another path). In the flat
+path, the top's net from the lane's output buffer to the pairing
+partition's input takes 999 ps:
+
+.. code-block:: text
+
+    95.1  486.4 ^ u_lane2/output306/Y (BUFx2_ASAP7_75t_L)
+   999.1 1485.4 ^ u_pairing/hold3854/Y (BUFx2_ASAP7_75t_R)
+
+The net goes round the lane block with no repeater. The likely reason is
+that the lane's Liberty view drives the top's nets more strongly than that
+BUFx2, so neither the top's repair nor its sign-off sees the slow wire;
+this has not been checked further. The flat hold misses are at the hit and
 scan input ports.
 
 Open

@@ -61,8 +61,12 @@ Known weaknesses:
 * Flat timing of the routed top of 1b52a12 misses setup by 433.1 ps from a
   lane's chain bus into the pairing partition, while the top's own sign-off
   run, which times the partitions by their Liberty views, reports its worst
-  path at -149.5 ps elsewhere. The cause of the difference has not been
-  traced yet.
+  path at -149.5 ps elsewhere. In the flat path the top's net from the
+  lane's output buffer (BUFx2) to the pairing partition's input takes
+  999 ps: it goes round the lane block with no repeater. The likely reason
+  is that the lanes' Liberty views drive the top's nets more strongly than
+  that BUFx2, so neither the top's repair nor its sign-off sees the slow
+  wire. This has not been checked further.
 * The global router's estimate of nets that already have wires is far too
   fast (the H-tree's taps at 80 ps against 120 ps extracted at SS), so hold
   is not repaired at the top's global route but only in its ECO stage.
