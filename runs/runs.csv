@@ -22,3 +22,4 @@ top_global_route,2026-12-24,3691868,scp_top,5_1_grt,,,,13165,,,,,probe from the 
 top_global_route,2026-12-24,uncommitted,scp_top,5_1_grt,,,,11483,,,,,probe with the hit buffer held in the west channel by a region; 30 rounds; dropped
 top_global_route,2026-12-24,1b52a12,scp_top,5_1_grt,-105.0,-610.1,-13.9,0,,,,,30 congestion rounds; wire length 358098 um against 259833 um; hold left to the ECO stage
 top_global_route,2026-12-24,1b52a12,scp_top,6_final,-149.5,-497.5,-3.1,,0,,,,detailed route clean in 13 min at 12 threads; flow report one corner a session; hold +23.6 ps SS and -3.1 ps FF; tap spread 11.3 ps SS and 12.5 ps FF; register skew across the levels 69.8 ps SS
+top_global_route,2026-12-24,1b52a12,scp_top,eco_repair,-148.0,-642.1,-5.9,,0,,,,ECO stage on the routed top; sign-off setup -148.0 ps on 23 endpoints and hold -5.9 ps at FF; 5 slew misses; flat timing setup -424.3 ps on a chain bus and hold -21.2 ps

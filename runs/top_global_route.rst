@@ -160,6 +160,29 @@ BUFx2, so neither the top's repair nor its sign-off sees the slow wire;
 this has not been checked further. The flat hold misses are at the hit and
 scan input ports.
 
+ECO stage
+---------
+
+``make top-eco`` on this database (``flow/scripts/top_eco_repair.tcl``):
+no sub-tree needed pads (latest leaves 300.3 to 340.1 ps against 304.1 ps
+at SS), 8 pads went in front of leaf buffers, and 494 cells were new or
+resized, so 476 nets were routed again, clean. Its sign-off subset and flat
+timing:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.14804 ns (at least 0), u_registers.control_enable$_SDFFE_PN1P_/QN to u_credit.hit_credit$_SDFF_PN0_/D; 23 of 5762 endpoints miss, by 0.6244 ns in all
+   fail hold/func/FF: -0.005931 ns (at least 0), u_counters.pairs_out[2]$_SDFFE_PN0P_/QN to u_counters.pairs_out[17]$_SDFFE_PN0P_/SI; 2 of 5762 endpoints miss
+   fail slew/func/SS: 5 pins over; worst wire4865/A 0.4129 ns (at most 0.32)
+   CHECK flat_timing FAIL setup WNS -424.3 ps (func_SS), hold WNS -21.2 ps (func_FF)
+   CHECK tap_spread PASS 10.5 ps (func_SS), 11.5 ps (func_FF) (at most 20)
+   CHECK insertion_delay PASS clk 350.5 ps (func_SS, at most 595), axi_clk 352.4 ps (func_SS, at most 714)
+   CHECK register_skew PASS clk 78.6 ps (func_SS), axi_clk 65.3 ps (func_FF) (at most 100)
+
+The slew misses fell from 56 to 5. Hold at FF is a little worse in both
+runs (-5.9 ps in sign-off, -21.2 ps in flat timing from ``pair_ready``),
+and the setup misses stand, since the stage repairs no setup.
+
 Open
 ----
 
@@ -167,7 +190,6 @@ The detours cost setup. Before the slew repair the estimate's worst paths
 were the register block's ``control_enable`` to the credit register
 (-134.9 ps) and a lane's ``chains_dropped`` to ``s_axi_rdata`` (-45.0 ps),
 each through wires of 100 to 270 ps, and sign-off finds the same paths
-on the routed top. No setup repair runs on the routed top yet. The ECO
-stage (sub-tree pads, slew and hold on the extracted route), the top's
-views, its full sign-off run and IR drop across the levels had not ended
-when this record was written.
+on the routed top. No setup repair runs on the routed top yet, and the
+chain buses need repeaters on their detours. The top's views, its full
+sign-off run and IR drop across the levels were not run.

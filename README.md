@@ -15,14 +15,15 @@ hardened lanes and one hardened pairing partition, with 26 SRAM macros.
 
 Not signed off as a whole. The lane is signed off (SIGNOFF PASS), the
 pairing partition is open on one structure item, and the top misses setup
-by 149.5 ps on six endpoints alone and by 433.1 ps in flat timing. Both partitions were rebuilt from a clean
+by 148.0 ps alone and by 424.3 ps in flat timing. Both partitions were rebuilt from a clean
 checkout of commit 3163d70 and routed to GDS with no router violation. The
 top is routed to GDS with the flow of commit 1b52a12: its clock is routed
 first, and its global route now takes thirty congestion rounds and leaves
 no overflow, so detailed routing ends clean in 13 minutes
 (`runs/top_global_route.rst`). The detours that this takes cost the setup
-slack. The top's figures below come from that database, before its ECO
-stage. What fails stands in `signoff/pending` with its figure.
+slack. The top's figures below come from that database after its ECO stage
+(sub-tree pads, slew and hold repaired on the extracted route), which is
+the database that `signoff/scp_top.toml` reads. What fails stands in `signoff/pending` with its figure.
 
 The RTL is frozen at commit 7735242. Later RTL changes need a reason from a
 report, a review or a failing test.
@@ -35,8 +36,8 @@ report, a review or a failing test.
 | mutants | lane 29 of 30 and 17 of 20, pairing partition 27 of 30 and 18 of 20 (frozen RTL, full run), top 29 of 30 and 19 of 20 caught |
 | lane | rebuilt from a clean checkout and routed to GDS; its full `signoff run` gives SIGNOFF PASS: 27 checks pass, slack 36 of 36 items (setup +10.6 ps, hold +10.4 ps), DRC, LVS, routing, IR drop, power, equivalence, crossings, gate simulation, bench, coverage and mutants (`runs/top_clock_route.rst`) |
 | pairing partition | rebuilt from the frozen RTL and routed to GDS, and again from a clean checkout with the same figures; its full `signoff run` gives SIGNOFF OPEN: 26 checks pass (slack 36 of 36 items, setup +39.3 ps, hold +12.4 ps, electrical, DRC, LVS, routing, IR drop, equivalence, gate simulation, mutants), and structure stays open on the 156 unread `chain_data` bits listed below |
-| top | routed to GDS with the flow of commit 1b52a12, no router violation; `signoff run --only parasitics,slack,clocks,electrical` on it: setup -149.5 ps at SS on 6 of 5,762 endpoints (detoured wires from the register block), hold -2.6 ps at FF on 2 scan links, 56 pins over the slew limit, one register clock pin at 63.6 ps against 60 ps at TT; port skew passes. Its ECO stage (sub-tree pads, slew and hold on the extracted route) has not yet given figures |
-| flat timing, IR drop across the levels | flat timing run with the routed top of 1b52a12 (see Targets): tap spread, insertion delay and register skew pass, setup misses by 433.1 ps on the chain buses; IR drop across the levels not run, since the top's `ir` check has not run |
+| top | routed to GDS with the flow of commit 1b52a12, no router violation, and its ECO stage run (routed clean again); `signoff run --only parasitics,slack,clocks,electrical` on it: setup -148.0 ps at SS on 23 of 5,762 endpoints (detoured wires from the register block), hold -5.9 ps at FF on 2 scan links, 5 pins over the slew limit (56 before the ECO stage), one register clock pin at 63.3 ps against 60 ps at TT; port skew passes |
+| flat timing, IR drop across the levels | flat timing run with the routed top of 1b52a12 after its ECO stage (see Targets): tap spread, insertion delay and register skew pass, setup misses by 424.3 ps on the chain buses; IR drop across the levels not run, since the top's `ir` check has not run |
 | scan shift, four-state reset simulation | both pass on the final netlists of every level (`make scan-shift`, `make reset-xprop XPROP_VIEWS="rtl netlist final"`), all twelve chains shifted |
 | hand-off views | written for both partitions (`make lane-views pairing-views`, slow, fast and typical Liberty) and for the top |
 
@@ -58,10 +59,10 @@ Known weaknesses:
   270 ps on the register block's nets then make the setup misses. Holding
   the hit buffer in the west channel by a placement region did not help
   (11,483 units of overflow at thirty rounds).
-* Flat timing of the routed top of 1b52a12 misses setup by 433.1 ps from a
+* Flat timing of the routed top of 1b52a12 misses setup by 424.3 ps from a
   lane's chain bus into the pairing partition, while the top's own sign-off
   run, which times the partitions by their Liberty views, reports its worst
-  path at -149.5 ps elsewhere. In the flat path the top's net from the
+  path at -148.0 ps elsewhere. In the flat path the top's net from the
   lane's output buffer (BUFx2) to the pairing partition's input takes
   999 ps: it goes round the lane block with no repeater. The likely reason
   is that the lanes' Liberty views drive the top's nets more strongly than
@@ -88,14 +89,14 @@ delay, register skew).
 Utilization, channels, SLVT share and hold buffers are from `make
 check-layout` on those databases (the top of 997c77f). Flat timing, tap
 spread, insertion delay and register skew are from `make flat-timing` with
-the routed top of 1b52a12 and the routed partitions. Placement figures are from `runs/first_placement.rst` (commit 0ab0cd1). Bench
+the routed top of 1b52a12 after its ECO stage and the routed partitions. Placement figures are from `runs/first_placement.rst` (commit 0ab0cd1). Bench
 figures are from `signoff run --only bench,coverage,mutants` with the bench of
 commit 9c00575.
 
 | target | limit | measured | state |
 |---|---|---|---|
-| core clock, setup at SS | 938 ps | lane +17.1 ps, pairing +37.9 ps; top -149.5 ps (sign-off, 6 of 5,762 endpoints, register block to the credit register and lane status to `s_axi_rdata`) | open at the top |
-| hold at SS and FF | 0 ps, 8 ps margin in a partition | lane +27.8 / +9.6 ps, pairing +38.0 / +12.4 ps; top +23.6 ps at SS (top's report) / -2.6 ps at FF (sign-off, 2 scan links) | open at the top |
+| core clock, setup at SS | 938 ps | lane +17.1 ps, pairing +37.9 ps; top -148.0 ps (sign-off, 23 of 5,762 endpoints, register block to the credit register and lane status to `s_axi_rdata`) | open at the top |
+| hold at SS and FF | 0 ps, 8 ps margin in a partition | lane +27.8 / +9.6 ps, pairing +38.0 / +12.4 ps; top +18.3 ps at SS (top's report) / -5.9 ps at FF (sign-off, 2 scan links) | open at the top |
 | throughput | 32 cycles per pair | 32.0 (`workload` run, also over eight chain shapes) | met |
 | credit latency with a 7-cycle seeder | 5 cycles | at most 5 (`credit7` run asserts it) | met in simulation |
 | size | about 111,000 cells | 120,773 at synthesis with 4 comparators | planned size corrected to 121,000 (`doc/plan.rst`, Size) |
@@ -103,12 +104,12 @@ commit 9c00575.
 | pairing utilization | 52% | 52.2% at the start with the width held for the top, 55.4% routed | met |
 | top channels | at most 12 um | west 11.66, center 10.96, south 10.80, between lanes 4.05, lanes to pairing 8.36 um | met |
 | SLVT share | at most 35% of cells | lane 5.6%, pairing 7.8%, top 3.8%, 5.9% of all 136,871 cells (routed, top of commit 997c77f) | met |
-| tap arrival spread | 20 ps | 10.7 ps at SS, 11.5 ps at FF (flat timing, top of 1b52a12) | met |
-| insertion delay | 595 ps, 714 ps through the divider | 337.0 ps, 352.7 ps through the gate at SS (flat timing, top of 1b52a12) | met |
-| register skew across the levels | 100 ps | `clk` 65.2 ps at SS, `axi_clk` 65.5 ps at FF (flat timing, top of 1b52a12) | met |
+| tap arrival spread | 20 ps | 10.5 ps at SS, 11.5 ps at FF (flat timing, top of 1b52a12 after its ECO stage) | met |
+| insertion delay | 595 ps, 714 ps through the divider | 350.5 ps, 352.4 ps through the gate at SS (flat timing, top of 1b52a12 after its ECO stage) | met |
+| register skew across the levels | 100 ps | `clk` 78.6 ps at SS, `axi_clk` 65.3 ps at FF (flat timing, top of 1b52a12 after its ECO stage) | met |
 | hold buffers | under 10% of cell area | lane 5.94%, pairing 7.09%, top 3.53% of each level's cell area (routed, top of commit 997c77f) | met |
 | static IR drop | 3% per rail (1.0% partition, 2.0% top) | lane and pairing pass their `ir` check at 1.0%; top not run | open |
-| flat timing with extracted parasitics | every target above | top of 1b52a12: setup -433.1 ps at SS (lane 2 chain bus to the pairing partition), -67.1 ps at FF; hold -7.9 ps at FF (hit and scan ports to the hit buffer); across partition boundaries at SS setup -67.5 ps distributor to lane, -433.1 ps lane to pairing, +202.7 ps pairing to the pair output, hold at FF +52.1, +79.1 and +76.1 ps | open |
+| flat timing with extracted parasitics | every target above | top of 1b52a12 after its ECO stage: setup -424.3 ps at SS (lane 2 chain bus to the pairing partition), -60.9 ps at FF; hold -21.2 ps at FF (`pair_ready` to the pair counter); across partition boundaries at SS setup -62.9 ps distributor to lane and -424.3 ps lane to pairing | open |
 
 ## Layout of the repository
 
