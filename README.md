@@ -163,8 +163,8 @@ levels, `signoff run --early` at every level and the floorplan and scan check.
 
 A CI run on a clean checkout of commit 3691868, with three threads for each
 check on a machine busy with flow runs, passed all twelve steps in about 41
-minutes. Later commits change documents, records and a routing setting of
-the top that CI does not reach.
+minutes. Later commits change documents, records, and the top's global-route
+settings and script, which CI does not reach.
 The early check of the top runs on its synthesized netlist without the
 partitions' timing views, so paths into and out of the partitions are not
 judged there.
