@@ -154,10 +154,12 @@ partition's input takes 999 ps:
     95.1  486.4 ^ u_lane2/output306/Y (BUFx2_ASAP7_75t_L)
    999.1 1485.4 ^ u_pairing/hold3854/Y (BUFx2_ASAP7_75t_R)
 
-The net goes round the lane block with no repeater. The likely reason is
-that the lane's Liberty view drives the top's nets more strongly than that
-BUFx2, so neither the top's repair nor its sign-off sees the slow wire;
-this has not been checked further. The flat hold misses are at the hit and
+The net goes round the lane block with no repeater. The lane's slow
+Liberty view does carry that weak drive (``chain_data[60]``: 498 ps of
+delay and 537 ps of transition at 92 fF, the table's last point), and it
+sets no capacitance limit on the pin, so the top's repair has no limit to
+buffer the net against. Why the top's own sign-off run does not show the
+path has not been found yet. The flat hold misses are at the hit and
 scan input ports.
 
 ECO stage

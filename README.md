@@ -64,10 +64,10 @@ Known weaknesses:
   run, which times the partitions by their Liberty views, reports its worst
   path at -148.0 ps elsewhere. In the flat path the top's net from the
   lane's output buffer (BUFx2) to the pairing partition's input takes
-  999 ps: it goes round the lane block with no repeater. The likely reason
-  is that the lanes' Liberty views drive the top's nets more strongly than
-  that BUFx2, so neither the top's repair nor its sign-off sees the slow
-  wire. This has not been checked further.
+  999 ps: it goes round the lane block with no repeater. The lane's slow
+  Liberty view does carry that weak drive (498 ps and 537 ps of transition
+  at 92 fF on `chain_data[60]`), so why the top's own run does not show the
+  path has not been found yet.
 * The global router's estimate of nets that already have wires is far too
   fast (the H-tree's taps at 80 ps against 120 ps extracted at SS), so hold
   is not repaired at the top's global route but only in its ECO stage.
