@@ -154,12 +154,23 @@ partition's input takes 999 ps:
     95.1  486.4 ^ u_lane2/output306/Y (BUFx2_ASAP7_75t_L)
    999.1 1485.4 ^ u_pairing/hold3854/Y (BUFx2_ASAP7_75t_R)
 
-The net goes round the lane block with no repeater. The lane's slow
-Liberty view does carry that weak drive (``chain_data[60]``: 498 ps of
-delay and 537 ps of transition at 92 fF, the table's last point), and it
-sets no capacitance limit on the pin, so the top's repair has no limit to
-buffer the net against. Why the top's own sign-off run does not show the
-path has not been found yet. The flat hold misses are at the hit and
+The net goes round the lane block with no repeater. A short ``sta``
+session of the top alone with the partitions' slow views (the sign-off
+run's netlist and SS parasitics, the func constraints) reads the same path
+at -111.6 ps:
+
+.. code-block:: text
+
+    118.2  732.3  374.1  519.5 ^ u_lane2/chain_data[121] (scp_lane)
+          2091.9  694.3 1213.8 ^ u_pairing/chain_data[377] (scp_pairing)
+                        -111.6   slack (VIOLATED)
+
+The transition at the pairing partition's pin is 2,092 ps. The views'
+tables end far below that, and they set no transition limit on the pins,
+so neither the top's repair nor the sign-off's slew check catches these
+nets, and only flat timing, which times the pairing partition's own input
+cells, shows the full delay. A transition limit on the top's nets between
+partitions is the next fix. The flat hold misses are at the hit and
 scan input ports.
 
 ECO stage

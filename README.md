@@ -64,10 +64,12 @@ Known weaknesses:
   run, which times the partitions by their Liberty views, reports its worst
   path at -148.0 ps elsewhere. In the flat path the top's net from the
   lane's output buffer (BUFx2) to the pairing partition's input takes
-  999 ps: it goes round the lane block with no repeater. The lane's slow
-  Liberty view does carry that weak drive (498 ps and 537 ps of transition
-  at 92 fF on `chain_data[60]`), so why the top's own run does not show the
-  path has not been found yet.
+  999 ps: it goes round the lane block with no repeater. Timed with the
+  partitions' views, the same path reads -111.6 ps with a transition of
+  2,092 ps at the pairing partition's pin; the views clip their tables at
+  such a transition and set no transition limit on the pins, so neither
+  the top's repair nor the sign-off's slew check catches these nets. A
+  transition limit on the top's nets between partitions is the next fix.
 * The global router's estimate of nets that already have wires is far too
   fast (the H-tree's taps at 80 ps against 120 ps extracted at SS), so hold
   is not repaired at the top's global route but only in its ECO stage.
