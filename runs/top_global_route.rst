@@ -165,8 +165,10 @@ at -111.6 ps:
           2091.9  694.3 1213.8 ^ u_pairing/chain_data[377] (scp_pairing)
                         -111.6   slack (VIOLATED)
 
-The transition at the pairing partition's pin is 2,092 ps. The views'
-tables end far below that, and they set no transition limit on the pins,
+The transition at the pairing partition's pin is 2,092 ps. The pairing
+view's setup check on that pin is one value whatever the transition
+(``setup_rising``, scalar, -41.5 ps), and the views set no transition limit
+on the pins,
 so neither the top's repair nor the sign-off's slew check catches these
 nets, and only flat timing, which times the pairing partition's own input
 cells, shows the full delay. A transition limit on the top's nets between

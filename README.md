@@ -66,8 +66,9 @@ Known weaknesses:
   lane's output buffer (BUFx2) to the pairing partition's input takes
   999 ps: it goes round the lane block with no repeater. Timed with the
   partitions' views, the same path reads -111.6 ps with a transition of
-  2,092 ps at the pairing partition's pin; the views clip their tables at
-  such a transition and set no transition limit on the pins, so neither
+  2,092 ps at the pairing partition's pin; the pairing view's setup check
+  on that pin is one value whatever the transition, and the views set no
+  transition limit on the pins, so neither
   the top's repair nor the sign-off's slew check catches these nets. A
   transition limit on the top's nets between partitions is the next fix.
 * The global router's estimate of nets that already have wires is far too
