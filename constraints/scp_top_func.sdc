@@ -22,6 +22,9 @@ set_case_analysis 0 [get_pins {u_pairing/pair_data[0] u_pairing/pair_data[1] u_p
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
 set_load 4 [all_outputs]
 
+# the library's limit, which the partitions' pins lack in their views
+set_max_transition 320 [current_design]
+
 # derates
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05

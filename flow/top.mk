@@ -24,7 +24,7 @@ top-final: top-route
 
 # The ECO stage starts from a copy of the routed top and ends at the flow's
 # final report and GDS, in a folder of its own: the sub-trees padded on the
-# extracted wires, and slew and hold repaired.
+# extracted wires, and slew, setup and hold repaired.
 eco_results = $(BUILD_DIR)/scp_top_eco/results
 .PHONY: top-eco
 top-eco: top-final

@@ -300,6 +300,7 @@ proc repair_top {correction hold_margin setup_margin} {
   set_clock_uncertainty -hold $uncertainty -from [get_clocks axi_clk] -to [get_clocks clk]
   set_clock_uncertainty -hold $uncertainty -from [get_clocks clk] -to [get_clocks axi_clk]
   repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin $setup_margin -verbose
   repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
 }
 
