@@ -43,6 +43,20 @@ stage = "layout"
 reason = "the top's scan chains are stitched after placement, and the RTL ties their outputs low"
 
 [[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the register port answers only OKAY (0) and SLVERR (2), so bit 0 of each response is always zero (interface, Registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]",
+         "s_axi_wstrb[2]", "s_axi_wstrb[3]",
+         "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]",
+         "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]",
+         "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "address bits 1:0 are ignored, and no register holds a writable bit above bit 15, so bits 31:16 of the write data and their strobes are ignored (interface, Registers)"
+
+[[allow]]
 what = "latch"
 names = ["scan_lockup_11"]
 reason = "lockup latch of chain 11, where it passes from the core clock to the register port's gated clock"

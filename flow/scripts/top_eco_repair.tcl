@@ -1,5 +1,5 @@
 # ECO on the routed top: the sub-trees are padded to the partitions'
-# register arrival on the extracted wires, and slew and hold are repaired.
+# register arrival on the extracted wires, and slew, setup and hold are repaired.
 # It starts from a copy of the routed database, its SDC and its parasitics
 # (6_0_routed.*), and writes 6_1_fill.odb for the flow's final report and
 # GDS.
@@ -115,7 +115,11 @@ for {set attempt 1} {1} {incr attempt} {
   global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_repair.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 }
 filler_placement $::env(FILL_CELLS)
+# global_connect passes over cells held against repair, which left the
+# H-tree's cells and pads without supply
+hold_tree 0
 global_connect
+hold_tree 1
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 
 # the flow's constraints, with the budgets of the padded tree

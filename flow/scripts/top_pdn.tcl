@@ -24,7 +24,9 @@ add_pdn_stripe -grid core -layer M8 -width 1.2 -spacing 2.8 -pitch 20.0 -offset 
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch 20.0 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+# Across a whole 1.2 um M8 strap the stacks' M6 pads came out 1.15 um high,
+# over the 0.64 um that M6 allows (M6.W.2), so each stack takes four rows.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 4
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # the mesh reaches each partition's M5 supply straps through via stacks
@@ -36,4 +38,4 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells [lsort -unique $partitions] \
   -halo {0.0 0.0 0.0 0.0}
-add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 4
