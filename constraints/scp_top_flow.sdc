@@ -19,13 +19,6 @@ set_case_analysis 0 [get_pins {u_pairing/pair_data[0] u_pairing/pair_data[1] u_p
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
 set_load 4 [all_outputs]
 
-# The partitions' Liberty views carry no transition limit on their pins, so
-# without a limit on the design the top's nets into them went unbuffered
-# round the lane block (2 ns at a pairing pin). The partitions were closed
-# with their inputs driven by a BUFx4, so the limit is under half of the
-# library's 320 ps.
-set_max_transition 150 [current_design]
-
 # derates
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05

@@ -35,11 +35,6 @@ export IO_PLACER_V = M7
 # placement, then the top's own scan chains
 export PLACE_DENSITY = 0.60
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/top_scan.tcl
-# The rows east of the pairing partition are 1.08 um wide, one tap cell and
-# the pair output's buffers, so a gate that repair upsizes there has to move
-# to the channel west of the partition, 65 um away and beyond the default
-# reach. The reach is given in microns and covers the die.
-export DETAIL_PLACEMENT_ARGS = -max_displacement {1500 400}
 
 # clock tree: the H-tree, then the sub-trees of the top's registers; port
 # budgets follow the tree, so the SDC is read again before repair

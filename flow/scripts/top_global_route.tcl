@@ -18,8 +18,8 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_state global_route
 
-# Slew and setup. The estimate puts the routed H-tree's taps 40 ps early at
-# SS (80 ps against 120 ps extracted), so hold is repaired on the extracted
+# Slew only. The estimate puts the routed H-tree's taps 40 ps early at SS
+# (80 ps against 120 ps extracted), so hold is repaired on the extracted
 # route (top_eco_repair.tcl) and not here.
 # Cells on the routed clock nets keep their places, so that the clock
 # wires stay connected.
@@ -38,7 +38,6 @@ foreach net [$block getNets] {
 }
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -verbose
 # Wire buffers of nets routed over a partition land on it, up to half a lane
 # from the nearest row.
 detailed_placement -max_displacement {1000 400}
