@@ -114,6 +114,60 @@ for {set attempt 1} {1} {incr attempt} {
   }
   global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_repair.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 }
+# The router can leave a pin unconnected with no violation: one net of the
+# ECO stage of commit a217257 was open (sign-off lvs). A net whose extracted
+# parasitics reach only some of its pins is routed again.
+proc open_nets {} {
+  extract_corners 6_open_check
+  file delete $::env(RESULTS_DIR)/6_open_check.spef
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set text [sta::redirect_string_end]
+  set start [string first "partially unannotated drivers" $text]
+  if {![regexp {Found (\d+) partially unannotated drivers} $text -> count] || $start < 0} {
+    utl::error FLW 994 "no parasitic annotation report"
+  }
+  set nets {}
+  foreach line [lrange [split [string range $text $start end] "\n"] 1 end] {
+    set name [string trim $line]
+    if {$name eq ""} {
+      continue
+    }
+    set pattern [string map {[ \\[ ] \\]} [string map {\\ {}} $name]]
+    set pin [get_pins -quiet $pattern]
+    if {![llength $pin]} {
+      set pin [get_ports -quiet $pattern]
+    }
+    if {![llength $pin]} {
+      utl::error FLW 995 "unread line in the parasitic annotation report: $line"
+    }
+    dict set nets [get_full_name [get_nets -of_objects $pin]] 1
+  }
+  if {[dict size $nets] != $count} {
+    utl::error FLW 996 "$count drivers with partial parasitics, [dict size $nets] nets read"
+  }
+  return [dict keys $nets]
+}
+for {set attempt 1} {1} {incr attempt} {
+  set opens [open_nets]
+  if {![llength $opens]} {
+    break
+  }
+  if {$attempt > 3} {
+    utl::error FLW 997 "nets still open: $opens"
+  }
+  foreach name $opens {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    utl::info FLW 998 "routing again open net $name"
+  }
+  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_repair.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco_opens.rpt \
+    -output_maze $::env(RESULTS_DIR)/maze_eco_opens.log -verbose 1
+}
+
 filler_placement $::env(FILL_CELLS)
 # global_connect passes over cells held against repair, which left the
 # H-tree's cells and pads without supply
