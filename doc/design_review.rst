@@ -6,7 +6,8 @@ concrete cases through it: area and pin counts against the floorplan, timing
 budgets across boundaries and corners, the clock and power plans, and the
 design's own hazards. A second review of the plan followed. Each row below is a
 fault that was shown with a failing case, the fix now in the plan and the
-specification, and the test or run that covers it. A run name refers to a run
+specification, and the test or run that covers it. Row S3 was found later,
+in the top's global route, and has no fix yet. A run name refers to a run
 of the top-level testbench (``+test=NAME``).
 
 .. list-table::
@@ -58,7 +59,7 @@ of the top-level testbench (``+test=NAME``).
      - serious
      - Each partition is repaired with a hold margin of at least 6 ps
        (10 ps planned) on every endpoint.
-     - flat timing at the fast corner (not yet run)
+     - flat timing at the fast corner (``make flat-timing``, ``runs/top_transition.rst``): the ten worst hold paths end at the top's own registers, none inside a partition
    * - R6
      - Each mate-0 chain is written once into ``M0`` and read once per group of
        comparators, so ``M0`` is busy *n* + *n* × ⌈*n* / *P*⌉ cycles per pair,
@@ -99,15 +100,15 @@ of the top-level testbench (``+test=NAME``).
      - minor
      - The flow's constraints leave ``scan_en`` free. Only the sign-off modes
        hold it by case analysis, and no divided clock is defined in shift.
-     - sign-off in mode ``shift`` at the fast corner and the scan shift
-       simulation (not yet run)
+     - sign-off in mode ``shift`` at the fast corner (the top misses by
+       0.9 ps on one scan link) and the scan shift simulation (passes)
    * - R11
      - About 520 chain-input pins at the M6 pitch need about 33 um of the
        pairing partition's west edge, more than the 12 um channel.
      - minor
      - The chain inputs take a window of about 40 um centred on the center
        channel, with an 8 um gap between the lanes and the pairing partition.
-     - top global route without overflow (not yet run) and the floorplan check
+     - top global route without overflow (``runs/top_global_route.rst``) and the floorplan check; see also row S3
    * - S1
      - Four lanes take 32-hit pairs in rotation. Pair P starts on lane 0 at
        cycle 0 and is compared after cycle 160, while lane 0's next pair Q
@@ -129,3 +130,18 @@ of the top-level testbench (``+test=NAME``).
        ``rst_n`` is first sampled high, and the seeder must count from edge
        *R* + 25 on.
      - ``reset_core``, with a seeder that starts counting at edge *R* + 25
+   * - S3
+     - Found in the top's global route, after the plan. At the east lane
+       column (x = 165 um) 732 of the top's placed nets cross from west to
+       east: the four chain buses, the hit bus, status and settings. The
+       center channel is 11 um high, and the router gives each 0.57 um of
+       it 27 to 29 horizontal tracks on M2, M4 and M6, about 540 in all.
+       At ten congestion rounds 13,330 units of overflow stayed in the
+       channel. At thirty the surplus went over and round the lane block,
+       for 41% more wire and wire delays of 100 to 290 ps between the top's
+       repeaters.
+     - serious
+     - None yet. The router takes the surplus over the lanes on M6 and
+       round the lane block, and the top misses setup on those nets.
+     - top global route (``runs/top_global_route.rst``,
+       ``runs/top_transition.rst``)

@@ -23,3 +23,8 @@ top_global_route,2026-12-24,uncommitted,scp_top,5_1_grt,,,,11483,,,,,probe with 
 top_global_route,2026-12-24,1b52a12,scp_top,5_1_grt,-105.0,-610.1,-13.9,0,,,,,30 congestion rounds; wire length 358098 um against 259833 um; hold left to the ECO stage
 top_global_route,2026-12-24,1b52a12,scp_top,6_final,-149.5,-497.5,-3.1,,0,,,,detailed route clean in 13 min at 12 threads; flow report one corner a session; hold +23.6 ps SS and -3.1 ps FF; tap spread 11.3 ps SS and 12.5 ps FF; register skew across the levels 69.8 ps SS
 top_global_route,2026-12-24,1b52a12,scp_top,eco_repair,-148.0,-642.1,-5.9,,0,,,,ECO stage on the routed top; sign-off setup -148.0 ps on 23 endpoints and hold -5.9 ps at FF; 5 slew misses; flat timing setup -424.3 ps on a chain bus and hold -21.2 ps
+top_transition,2026-12-24,943cb6a,scp_top,5_1_grt,-325.1,-18761.3,-29.1,0,,,,,150 ps transition limit on the design; 3466 repeaters on 1169 nets legalized up to 108 um into the channels; 502937 um of wire
+top_transition,2026-12-24,943cb6a,scp_top,5_2_route,,,,,29306,,,,detailed route at 10 threads: 53950 34906 29808 29306 violations in four iterations and 70 min; stopped as not converging
+top_transition,2026-12-24,8ce4fe5,scp_top,eco_repair,-277.2,-16930.3,-6.8,,0,,,,ECO stage with the 150 ps limit on the routed top of 1b52a12; 2510 repeaters; 1560 pins over 320 ps at sign-off; flat setup -290.5 ps
+top_transition,2026-12-24,a217257,scp_top,eco_repair,-110.7,-364.7,-0.9,,0,,,,ECO stage without the limit on the routed top of 1b52a12 with setup repair; 505 cells new or resized; 1050 pins over 320 ps; one net left open (_06734_)
+top_transition,2026-12-24,d4f5905,scp_top,eco_repair,-110.7,-364.7,-0.9,,0,,,,same ECO stage with open nets routed again; _06734_ routed; sign-off lvs: 2 M2 shapes missing from the GDS; flat setup -423.2 ps and hold -15.2 ps

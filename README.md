@@ -13,33 +13,51 @@ hardened lanes and one hardened pairing partition, with 26 SRAM macros.
 
 ## Status
 
-Not signed off as a whole. The lane is signed off (SIGNOFF PASS), the
-pairing partition is open on one structure item, and the top misses setup
-by 148.0 ps alone and by 424.3 ps in flat timing. Both partitions were rebuilt from a clean
-checkout of commit 3163d70 and routed to GDS with no router violation. The
-top is routed to GDS with the flow of commit 1b52a12: its clock is routed
-first, and its global route now takes thirty congestion rounds and leaves
-no overflow, so detailed routing ends clean in 13 minutes
-(`runs/top_global_route.rst`). The detours that this takes cost the setup
-slack. The top's figures below come from that database after its ECO stage
-(sub-tree pads, slew and hold repaired on the extracted route), which is
-the database that `signoff/scp_top.toml` reads. What fails stands in `signoff/pending` with its figure.
+Not signed off as a whole. The lane is signed off (SIGNOFF PASS). The
+pairing partition's full run of this pass gives SIGNOFF OPEN: 26 checks
+pass and structure stays open on the 156 unread `chain_data` bits listed
+below. The top's first full `signoff run` (on the top before the fixes
+below) passed 21 checks, among them lvs, equiv, routing, crossings, bench,
+coverage, mutants and gate simulation, and failed grid, ir, drc, structure,
+levels and record (`runs/top_transition.rst`). Its supply, structure and
+open-net faults are fixed; the route of the open net left two M2 shapes
+out of the GDS (lvs, cause not yet found), and the M6 width fault is fixed
+in the power grid script but not yet routed.
+
+The top handed off is the routed top of commit 1b52a12 after the ECO stage
+of commit d4f5905 (sub-tree pads, slew, setup and hold repair, supplies of the
+held cells, open nets routed again), which `signoff/scp_top.toml` reads.
+`signoff run --only parasitics,slack,clocks,electrical,lvs,grid` on it
+gives setup -110.7 ps at SS on 12 of 5,762 endpoints and hold -0.9 ps at FF
+on one scan link, and 1,050 partition pins over the 320 ps slew limit. Flat
+timing misses setup by 423.2 ps on a chain bus.
+Both partitions were rebuilt from a clean checkout of commit 3163d70 and
+routed to GDS with no router violation.
+
+The top misses because its global route needs thirty congestion rounds and
+then sends part of the center channel's traffic round the lane block: 732
+placed nets cross the lanes' east column where the channel holds about 540
+tracks (`doc/design_review.rst`, row S3). A transition limit of 150 ps on
+the whole top, at global route and in the ECO stage, was tried and dropped,
+since its repeaters are legalized off the detoured routes into the channels
+(`runs/top_transition.rst`). The floorplan's channel capacity is the next
+work. What fails stands in `signoff/pending` with its figure.
 
 The RTL is frozen at commit 7735242. Later RTL changes need a reason from a
 report, a review or a failing test.
 
 | item | state |
 |---|---|
-| specification, plan, design review | written (`doc/`) |
+| specification, plan, design review | written (`doc/`); row S3 of the design review has no fix yet |
 | RTL of every level | frozen at 7735242 |
 | testbench | 12 runs, all pass; coverage 100% of lines and branches at every level |
 | mutants | lane 29 of 30 and 17 of 20, pairing partition 27 of 30 and 18 of 20 (frozen RTL, full run), top 29 of 30 and 19 of 20 caught |
 | lane | rebuilt from a clean checkout and routed to GDS; its full `signoff run` gives SIGNOFF PASS: 27 checks pass, slack 36 of 36 items (setup +10.6 ps, hold +10.4 ps), DRC, LVS, routing, IR drop, power, equivalence, crossings, gate simulation, bench, coverage and mutants (`runs/top_clock_route.rst`) |
-| pairing partition | rebuilt from the frozen RTL and routed to GDS, and again from a clean checkout with the same figures; its full `signoff run` gives SIGNOFF OPEN: 26 checks pass (slack 36 of 36 items, setup +39.3 ps, hold +12.4 ps, electrical, DRC, LVS, routing, IR drop, equivalence, gate simulation, mutants), and structure stays open on the 156 unread `chain_data` bits listed below |
-| top | routed to GDS with the flow of commit 1b52a12, no router violation, and its ECO stage run (routed clean again); `signoff run --only parasitics,slack,clocks,electrical` on it: setup -148.0 ps at SS on 23 of 5,762 endpoints (detoured wires from the register block), hold -5.9 ps at FF on 2 scan links, 5 pins over the slew limit (56 before the ECO stage), one register clock pin at 63.3 ps against 60 ps at TT; port skew passes |
-| flat timing, IR drop across the levels | flat timing run with the routed top of 1b52a12 after its ECO stage (see Targets): tap spread, insertion delay and register skew pass, setup misses by 424.3 ps on the chain buses; IR drop across the levels not run, since the top's `ir` check has not run |
-| scan shift, four-state reset simulation | both pass on the final netlists of every level (`make scan-shift`, `make reset-xprop XPROP_VIEWS="rtl netlist final"`), all twelve chains shifted |
-| hand-off views | written for both partitions (`make lane-views pairing-views`, slow, fast and typical Liberty) and for the top |
+| pairing partition | rebuilt from the frozen RTL and routed to GDS; its full `signoff run --record` of this pass gives SIGNOFF OPEN: 26 checks pass (slack 36 of 36 items, setup +39.3 ps, hold +12.4 ps, electrical, DRC, LVS, routing, IR drop, equivalence, gate simulation, mutants), and structure stays open on the 156 unread `chain_data` bits listed below |
+| top | routed top of 1b52a12 with the ECO stage of d4f5905, routed clean; `signoff run --only parasitics,slack,clocks,electrical,lvs,grid`: setup -110.7 ps at SS on 12 of 5,762 endpoints (chain bus and register block), hold -0.9 ps at FF on one scan link, 1,050 pins over 320 ps at SS (the partitions' pins, newly checked), one register clock pin at 63.2 ps against 60 ps at TT, parasitics and grid pass; lvs finds no open but 2 M2 shapes of the database missing from the GDS, which came with the route of the open net (cause not yet found) |
+| flat timing, IR drop across the levels | flat timing with the top of d4f5905 (see Targets): tap spread, insertion delay and register skew pass, setup misses by 423.2 ps on a chain bus and hold by 15.2 ps at FF on `pair_ready`; static IR drop across the levels 11.91% on VDD and 12.12% on VSS against 3% (`make check-ir`), nearly all of it in the top's grid |
+| scan shift, four-state reset simulation | both pass on the final netlists of every level (`make scan-shift`, `make reset-xprop XPROP_VIEWS="rtl netlist final"`), all twelve chains shifted; not yet run on the top of this pass |
+| hand-off views | written for both partitions (`make lane-views pairing-views`, slow, fast and typical Liberty); the top's are not yet written for the top of this pass |
 
 Known weaknesses:
 
@@ -59,18 +77,19 @@ Known weaknesses:
   270 ps on the register block's nets then make the setup misses. Holding
   the hit buffer in the west channel by a placement region did not help
   (11,483 units of overflow at thirty rounds).
-* Flat timing of the routed top of 1b52a12 misses setup by 424.3 ps from a
-  lane's chain bus into the pairing partition, while the top's own sign-off
-  run, which times the partitions by their Liberty views, reports its worst
-  path at -148.0 ps elsewhere. In the flat path the top's net from the
-  lane's output buffer (BUFx2) to the pairing partition's input takes
-  999 ps: it goes round the lane block with no repeater. Timed with the
-  partitions' views, the same path reads -111.6 ps with a transition of
-  2,092 ps at the pairing partition's pin; the pairing view's setup check
-  on that pin is one value whatever the transition, and the views set no
-  transition limit on the pins, so neither
-  the top's repair nor the sign-off's slew check catches these nets. A
-  transition limit on the top's nets between partitions is the next fix.
+* The partitions' Liberty views carry no transition limit on their pins, and
+  the pairing view's setup check on a chain pin is one value whatever the
+  transition. Until this pass the top's repair and sign-off saw none of the
+  nets that reach those pins with 1 to 2 ns of transition after going round
+  the lane block. The sign-off constraints now set the library's 320 ps on
+  the design, so these pins stand as slew misses (about 1,050 at SS); flat
+  timing, which reads the partitions' netlists and parasitics, times them
+  in full.
+* The power grid script of commit 8ce4fe5 (four rows of cuts in each M5 to
+  M8 via stack) has not yet been run through the top's routing, so the top
+  handed off keeps the 317 M6 width errors of its earlier grid, and a
+  rebuild of the top from a clean checkout gives a different route from the
+  one signed off here.
 * The global router's estimate of nets that already have wires is far too
   fast (the H-tree's taps at 80 ps against 120 ps extracted at SS), so hold
   is not repaired at the top's global route but only in its ECO stage.
@@ -85,21 +104,21 @@ corrected in `doc/plan.rst`, Size.
 
 Routed figures of the partitions are from `runs/frozen_rebuild.rst` (flow
 scripts of commit 997c77f), from the flow's final report with extracted
-parasitics. The top's are from `runs/top_global_route.rst` (commit 1b52a12),
-from `signoff run --only parasitics,slack,clocks,electrical` and from the
-top's own report with one corner in each session (tap spread, insertion
-delay, register skew).
-Utilization, channels, SLVT share and hold buffers are from `make
-check-layout` on those databases (the top of 997c77f). Flat timing, tap
-spread, insertion delay and register skew are from `make flat-timing` with
-the routed top of 1b52a12 after its ECO stage and the routed partitions. Placement figures are from `runs/first_placement.rst` (commit 0ab0cd1). Bench
-figures are from `signoff run --only bench,coverage,mutants` with the bench of
+parasitics. The top's are from `runs/top_transition.rst`: the routed top of
+commit 1b52a12 after the ECO stage of commit d4f5905, from `signoff run
+--only parasitics,slack,clocks,electrical,lvs,grid` and the top's own report
+with one corner in each session. Utilization, channels, SLVT share and hold
+buffers are from `make check-layout` on the top of commit 997c77f. Flat
+timing, tap spread, insertion delay and register skew are from `make
+flat-timing` with the top of d4f5905 and the routed partitions. Placement
+figures are from `runs/first_placement.rst` (commit 0ab0cd1). Bench figures
+are from `signoff run --only bench,coverage,mutants` with the bench of
 commit 9c00575.
 
 | target | limit | measured | state |
 |---|---|---|---|
-| core clock, setup at SS | 938 ps | lane +17.1 ps, pairing +37.9 ps; top -148.0 ps (sign-off, 23 of 5,762 endpoints, register block to the credit register and lane status to `s_axi_rdata`) | open at the top |
-| hold at SS and FF | 0 ps, 8 ps margin in a partition | lane +27.8 / +9.6 ps, pairing +38.0 / +12.4 ps; top +18.3 ps at SS (top's report) / -5.9 ps at FF (sign-off, 2 scan links) | open at the top |
+| core clock, setup at SS | 938 ps | lane +17.1 ps, pairing +37.9 ps; top -110.7 ps (sign-off, 12 of 5,762 endpoints, a chain bus into the pairing partition and the register block) | open at the top |
+| hold at SS and FF | 0 ps, 8 ps margin in a partition | lane +27.8 / +9.6 ps, pairing +38.0 / +12.4 ps; top +18.4 ps at SS (top's report) / -0.9 ps at FF (sign-off, one scan link) | open at the top |
 | throughput | 32 cycles per pair | 32.0 (`workload` run, also over eight chain shapes) | met |
 | credit latency with a 7-cycle seeder | 5 cycles | at most 5 (`credit7` run asserts it) | met in simulation |
 | size | about 111,000 cells | 120,773 at synthesis with 4 comparators | planned size corrected to 121,000 (`doc/plan.rst`, Size) |
@@ -107,12 +126,12 @@ commit 9c00575.
 | pairing utilization | 52% | 52.2% at the start with the width held for the top, 55.4% routed | met |
 | top channels | at most 12 um | west 11.66, center 10.96, south 10.80, between lanes 4.05, lanes to pairing 8.36 um | met |
 | SLVT share | at most 35% of cells | lane 5.6%, pairing 7.8%, top 3.8%, 5.9% of all 136,871 cells (routed, top of commit 997c77f) | met |
-| tap arrival spread | 20 ps | 10.5 ps at SS, 11.5 ps at FF (flat timing, top of 1b52a12 after its ECO stage) | met |
-| insertion delay | 595 ps, 714 ps through the divider | 350.5 ps, 352.4 ps through the gate at SS (flat timing, top of 1b52a12 after its ECO stage) | met |
-| register skew across the levels | 100 ps | `clk` 78.6 ps at SS, `axi_clk` 65.3 ps at FF (flat timing, top of 1b52a12 after its ECO stage) | met |
+| tap arrival spread | 20 ps | 10.7 ps at SS, 11.5 ps at FF (flat timing, top of d4f5905) | met |
+| insertion delay | 595 ps, 714 ps through the divider | 344.8 ps, 351.9 ps through the gate at SS (flat timing, top of d4f5905) | met |
+| register skew across the levels | 100 ps | `clk` 73.0 ps at SS, `axi_clk` 64.9 ps at FF (flat timing, top of d4f5905) | met |
 | hold buffers | under 10% of cell area | lane 5.94%, pairing 7.09%, top 3.53% of each level's cell area (routed, top of commit 997c77f) | met |
-| static IR drop | 3% per rail (1.0% partition, 2.0% top) | lane and pairing pass their `ir` check at 1.0%; top not run | open |
-| flat timing with extracted parasitics | every target above | top of 1b52a12 after its ECO stage: setup -424.3 ps at SS (lane 2 chain bus to the pairing partition), -60.9 ps at FF; hold -21.2 ps at FF (`pair_ready` to the pair counter); across partition boundaries at SS setup -62.9 ps distributor to lane and -424.3 ps lane to pairing | open |
+| static IR drop | 3% per rail (1.0% partition, 2.0% top) | lane 0.42% / 0.41%, pairing 0.28% / 0.30% (their `ir` checks); top 11.49% on VDD and 11.71% on VSS, earlier grid (`signoff run --only ir`, top of d4f5905); 11.91% and 12.12% across the levels (`make check-ir`) | open |
+| flat timing with extracted parasitics | every target above | top of d4f5905: setup -423.2 ps at SS (lane 2 chain bus to the pairing partition), -60.1 ps at FF; hold -15.2 ps at FF (`pair_ready` to the pair counter); across partition boundaries at SS setup -60.7 ps distributor to lane, -103.7 ps lane to the register block and -423.2 ps lane to pairing | open |
 
 ## Layout of the repository
 
