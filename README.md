@@ -183,10 +183,9 @@ reference model's tests, `signoff run --only lock,design,bench,coverage,mutants`
 at every level, the lane's flow through placement, synthesis of the other
 levels, `signoff run --early` at every level and the floorplan and scan check.
 
-A CI run on a clean checkout of commit 3691868, with three threads for each
-check on a machine busy with flow runs, passed all twelve steps in about 41
-minutes. Later commits change documents, records, and the top's global-route
-settings and script, which CI does not reach.
+A CI run on a clean checkout of commit d4f5905, with three threads for each
+check on a machine busy with flow runs, passed all twelve steps in about 43
+minutes. Later commits change documents and records only.
 The early check of the top runs on its synthesized netlist without the
 partitions' timing views, so paths into and out of the partitions are not
 judged there.
