@@ -590,12 +590,13 @@ Power
 Each partition has M1 and M2 rails, M5 straps every 5.4 um, which are also
 its supply pins and reach the memories' M4 supply pins, and M3 straps halfway
 between them that join M5 through the rails. The top has rails and M5 straps
-in the channels, a mesh of vertical M9 straps (1.6 um) and horizontal M8
-straps (1.2 um), one pair of each supply every 20 um, and via stacks from M8
-down to the channels' M5 straps and the partitions' M5 pins. The via stacks
-block M6 under every M8 strap, so the M8 straps are the narrower ones, and
-one pair of them runs along the middle of the center channel, which leaves
-M6 free for about 12 um on either side of the channel. The static IR-drop
+in the channels, a mesh of vertical M9 straps, one of each supply every
+20 um, and horizontal M8 straps, one of each supply every 10 um, all 2.0 um
+wide (the widest that M8 and M9 allow), and via stacks from M8 down to the
+channels' M5 straps and the partitions' M5 pins. One pair of M8 straps runs
+along the middle of the center channel. A stack's M6 pad may be at most
+0.64 um high, so a stack takes four rows of cuts in the channels and eight
+over the partitions, whose current it carries. The static IR-drop
 limit of 3% per rail is shared as 1.0% inside each partition and 2.0% in the
 top, because the drops of the levels add.
 
@@ -612,10 +613,16 @@ The pitch follows from the drop budget. The memories take 84 mW (24 at 3 mW
 and two at 6 mW), and the logic of about 121,000 cells is estimated at a
 further 100 mW, so about 190 mW, or 3 W/mm2 over the die. Each bump then
 serves a 40 by 40 um square and carries about 8 mA. Seen from a bump, the
-straps of one supply form a sheet of about 5 ohm a square along M9 (0.4 ohm a
-square, 1.6 um in 20 um) and 7 ohm a square along M8 (1.2 um in 20 um), about
-6 ohm a square together. A source of 8 um radius that feeds a square of 40 um
-drops I R / (2 pi) ln(20 / 8), about 7 mV or 1.0% of 0.7 V, inside the top's
-2.0%. The via stacks down to M5 add little, because each carries well under a
-milliampere. A 60 um pitch would carry 2.25 times the current per bump over a
-longer path, about 3%, which is more than the top's share.
+straps of one supply form a sheet of about 4 ohm a square along M9 (0.4 ohm a
+square, 2.0 um in 20 um) and 2 ohm a square along M8 (2.0 um in 10 um), about
+1.3 ohm a square together. A source of 8 um radius that feeds a square of
+40 um drops I R / (2 pi) ln(20 / 8), about 1.6 mV or 0.2% of 0.7 V. A 60 um
+pitch would carry 2.25 times the current per bump over a longer path.
+
+The drop analysis of the top takes each partition as one load on each of its
+supply pins, attached at the middle of each of its M5 straps. A lane's
+47 mW (its own power figure) then enters its 19 straps of 0.12 um
+(3.9 ohm a um) at one point each, about 3.5 mA a strap, and the strap between
+that point and the nearest via stack drops most of the figure: 2.4 um of
+strap add about 30 mV. The partition's current enters its straps along their
+whole length, so the figure is pessimistic, and it is reported as measured.

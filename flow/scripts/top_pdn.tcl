@@ -11,21 +11,22 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-# The via stacks under each M8 strap close M6 to the buses along it, so the
-# M8 straps are narrower than the M9 straps, and one pair is centred on the
-# center channel, which leaves about 12 um of M6 free on either side of it.
+# Both meshes take the widest strap that the rules allow (2 um). The M8
+# straps, one of each supply every 10 um, feed the partitions' 0.12 um M5
+# straps through via stacks, and one pair is centred on the center channel.
 source $::env(FLOW_SCRIPTS)/top_geometry.tcl
 set geometry [top_geometry]
 set lane_height [ord::dbu_to_microns [[[ord::get_db] findMaster scp_lane] getHeight]]
 set channel_middle [expr {([lindex [dict get $geometry u_lane2] 1] + $lane_height + [lindex [dict get $geometry u_lane0] 1]) / 2}]
 set core_bottom [lindex [dict get $geometry core] 1]
-set mesh_offset [expr {fmod($channel_middle - 2.0 - $core_bottom, 20.0)}]
-add_pdn_stripe -grid core -layer M8 -width 1.2 -spacing 2.8 -pitch 20.0 -offset $mesh_offset
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch 20.0 -offset 4.0
+set mesh_offset [expr {fmod($channel_middle - 3.5 - $core_bottom, 10.0)}]
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 3.0 -pitch 10.0 -offset $mesh_offset
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 2.0 -pitch 20.0 -offset 3.8
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-# Across a whole 1.2 um M8 strap the stacks' M6 pads came out 1.15 um high,
-# over the 0.64 um that M6 allows (M6.W.2), so each stack takes four rows.
+# Across a whole M8 strap the stacks' M6 pads came out 1.15 um high, over the
+# 0.64 um that M6 allows (M6.W.2), so a stack takes four rows in the channels
+# and eight (0.6 um) over the partitions, whose current they carry.
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 4
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
@@ -38,4 +39,4 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells [lsort -unique $partitions] \
   -halo {0.0 0.0 0.0 0.0}
-add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 4
+add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 8
