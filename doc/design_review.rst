@@ -141,7 +141,12 @@ of the top-level testbench (``+test=NAME``).
        for 41% more wire and wire delays of 100 to 290 ps between the top's
        repeaters.
      - serious
-     - None yet. The router takes the surplus over the lanes on M6 and
-       round the lane block, and the top misses setup on those nets.
+     - None yet. The router takes the surplus round the lane block on M7
+       and the south and north channels, and the top misses setup on those
+       nets. The routed top of d4f5905 has almost no M6 above the lanes,
+       although the partitions leave M6 free: the global router derates M6
+       above a hardened block to 4 of its 9 tracks in each routing cell,
+       and a probe without other nets still found M6 routes across the
+       lanes.
      - top global route (``runs/top_global_route.rst``,
        ``runs/top_transition.rst``)

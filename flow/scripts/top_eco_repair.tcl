@@ -148,13 +148,60 @@ proc open_nets {} {
   }
   return [dict keys $nets]
 }
+
+# The router can also end a wire on a stub shorter than the wire's half width
+# with no extension, such as ( 156750 * ) ( 156753 * 0 ) on M2. The database
+# then extends the wire 6 nm past the stub, and the GDS writer, which reads
+# the whole path as one, ends it at the stub (sign-off lvs, gds/wires). Such
+# nets are routed again. Only the M2 and M3 half width (9 nm) is tested.
+proc stub_nets {} {
+  set block [ord::get_db_block]
+  set path $::env(RESULTS_DIR)/6_stub_check.def
+  write_def $path
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  file delete $path
+  set start [string first "\nNETS " $text]
+  if {$start < 0} {
+    utl::error FLW 973 "no nets in the written DEF"
+  }
+  set nets {}
+  foreach chunk [split [string map [list "\n    - " \x01] [string range $text $start end]] \x01] {
+    if {![regexp {^(\S+)} $chunk -> name]} {
+      continue
+    }
+    set ends [concat \
+      [regexp -all -inline {\(\s+(\d+)\s+\*\s+\)\s+\(\s+(\d+)\s+\*\s+(\d+)\s+\)} $chunk] \
+      [regexp -all -inline {\(\s+\*\s+(\d+)\s+\)\s+\(\s+\*\s+(\d+)\s+(\d+)\s+\)} $chunk]]
+    foreach {all from to extension} $ends {
+      if {abs($to - $from) + $extension < 9} {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+          set net [$block findNet [string map {\\ {}} $name]]
+        }
+        if {$net eq "NULL"} {
+          utl::error FLW 974 "no net $name in the database"
+        }
+        dict set nets [$net getName] 1
+      }
+    }
+  }
+  return [dict keys $nets]
+}
+
 for {set attempt 1} {1} {incr attempt} {
   set opens [open_nets]
-  if {![llength $opens]} {
+  set stubs [stub_nets]
+  if {![llength $opens] && ![llength $stubs]} {
     break
   }
   if {$attempt > 3} {
-    utl::error FLW 997 "nets still open: $opens"
+    if {[llength $opens]} {
+      utl::error FLW 997 "nets still open: $opens"
+    }
+    utl::warn FLW 975 "wires still ending on a short stub: $stubs"
+    break
   }
   foreach name $opens {
     set net [$block findNet $name]
@@ -162,6 +209,13 @@ for {set attempt 1} {1} {incr attempt} {
       odb::dbWire_destroy [$net getWire]
     }
     utl::info FLW 998 "routing again open net $name"
+  }
+  foreach name $stubs {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    utl::info FLW 976 "routing again net $name, which ends on a short stub"
   }
   global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_repair.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
   detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco_opens.rpt \
