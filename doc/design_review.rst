@@ -147,6 +147,12 @@ of the top-level testbench (``+test=NAME``).
        although the partitions leave M6 free: the global router derates M6
        above a hardened block to 4 of its 9 tracks in each routing cell,
        and a probe without other nets still found M6 routes across the
-       lanes.
+       lanes. The top rebuilt with the new grid misses setup by 1.7 ps
+       alone, but flat timing still misses by 134.8 ps on a chain bus,
+       whose nets reach the pairing partition with up to 1.41 ns of
+       transition. Lane pins grouped by bus (hit pins west, chain pins
+       east) cut the placed nets across x = 165 um from 827 to 549, but
+       679 then crossed x = 200 um and the top missed setup by 77.3 ps
+       after its ECO stage, so that change was not taken.
      - top global route (``runs/top_global_route.rst``,
-       ``runs/top_transition.rst``)
+       ``runs/top_transition.rst``, ``runs/top_rebuild.rst``)

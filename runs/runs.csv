@@ -28,3 +28,9 @@ top_transition,2026-12-24,943cb6a,scp_top,5_2_route,,,,,29306,,,,detailed route 
 top_transition,2026-12-24,8ce4fe5,scp_top,eco_repair,-277.2,-16930.3,-6.8,,0,,,,ECO stage with the 150 ps limit on the routed top of 1b52a12; 2510 repeaters; 1560 pins over 320 ps at sign-off; flat setup -290.5 ps
 top_transition,2026-12-24,a217257,scp_top,eco_repair,-110.7,-364.7,-0.9,,0,,,,ECO stage without the limit on the routed top of 1b52a12 with setup repair; 505 cells new or resized; 1050 pins over 320 ps; one net left open (_06734_)
 top_transition,2026-12-24,d4f5905,scp_top,eco_repair,-110.7,-364.7,-0.9,,0,,,,same ECO stage with open nets routed again; _06734_ routed; sign-off lvs: 2 M2 shapes missing from the GDS; flat setup -423.2 ps and hold -15.2 ps
+top_power_grid,2026-12-25,8ce4fe5,scp_top,3_place,,,,,,,,,static drop probe on the placed top: 13.08% on VDD with 4-row stacks and the 1.2/1.6 um mesh; 7.26% with the 2.0 um mesh of 6be79c0
+top_rebuild,2026-12-25,a558711,scp_top,5_1_grt,-93.7,-477.1,-8.8,0,,,,,new grid; 144 repeaters; 336929 um of wire against 358098
+top_rebuild,2026-12-25,a558711,scp_top,5_2_route,-25.4,-25.4,-6.4,,0,,,,detailed route 37.6 min at 10 threads: 11533 1430 971 159 51 18 16 16 0
+top_rebuild,2026-12-25,a558711,scp_top,eco_repair,-1.7,-3.3,-14.3,,,1787.9,11237,,full sign-off run: 22 pass; routing and drc fail on patch wires lost to the open-net check's extraction; ir 7.08%; flat setup -134.8 ps
+top_rebuild,2026-12-25,af988ad,scp_lane,6_final,16.1,0.0,13.8,0,0,,,,trial branch: hit pins west and chain pins east on the lane edge; SIGNOFF PASS (27 checks)
+top_rebuild,2026-12-25,af988ad,scp_top,eco_repair,-77.3,-228.3,5.5,,,,,,trial branch: top on the grouped lane pins at 6 threads; routed -206.5 ps; not taken
