@@ -33,6 +33,7 @@ foreach inst [$block getInsts] {
     lappend locked [$inst getName]
   }
 }
+split_far_leaves 40.0
 pad_subtrees $correction
 hold_tree 1
 repair_top $correction 10 0
@@ -190,7 +191,18 @@ proc stub_nets {} {
   return [dict keys $nets]
 }
 
+filler_placement $::env(FILL_CELLS)
+# global_connect passes over cells held against repair, which left the
+# H-tree's cells and pads without supply
+hold_tree 0
+global_connect
+hold_tree 1
+
+# Extraction drops the router's patch wires (sign-off routing found 7,735
+# M2 min-area faults on the top of a558711), so the database is written
+# before each check, and the last one written is the one checked clean.
 for {set attempt 1} {1} {incr attempt} {
+  write_db $::env(RESULTS_DIR)/6_1_fill.odb
   set opens [open_nets]
   set stubs [stub_nets]
   if {![llength $opens] && ![llength $stubs]} {
@@ -221,14 +233,6 @@ for {set attempt 1} {1} {incr attempt} {
   detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco_opens.rpt \
     -output_maze $::env(RESULTS_DIR)/maze_eco_opens.log -verbose 1
 }
-
-filler_placement $::env(FILL_CELLS)
-# global_connect passes over cells held against repair, which left the
-# H-tree's cells and pads without supply
-hold_tree 0
-global_connect
-hold_tree 1
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
 
 # the flow's constraints, with the budgets of the padded tree
 unset_session_error

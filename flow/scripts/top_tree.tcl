@@ -253,6 +253,56 @@ proc leaf_arrivals {correction} {
 # buffer is early. Each leaf buffer whose registers are still early then
 # gets pads in front of it, up to four. A late sub-tree or leaf is reported
 # and left.
+# A sub-tree leaf can reach a register that the placer put far from the
+# leaf's other sinks: two hit-buffer flip-flops of the top of a558711 sat
+# 100 um from their leaf buffer, with 220 ps of clock transition and 80 ps of
+# extra latency. Such registers get a buffer of their own beside them.
+proc split_far_leaves {distance} {
+  set block [ord::get_db_block]
+  set limit [ord::microns_to_dbu $distance]
+  set count 0
+  foreach net [$block getNets] {
+    if {![string match clknet_leaf_* [$net getName]]} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    lassign [box_center [[$driver getInst] getBBox]] driver_x driver_y
+    set far {}
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver} {
+        continue
+      }
+      lassign [box_center [[$iterm getInst] getBBox]] x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $limit} {
+        lappend far [get_pins [$iterm getName]]
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+    }
+    if {![llength $far]} {
+      continue
+    }
+    set x [ord::dbu_to_microns [expr {$sum_x / [llength $far]}]]
+    set y [ord::dbu_to_microns [expr {$sum_y / [llength $far]}]]
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [$net getName] -load_pins $far \
+      -location [list $x $y] -buffer_name [$net getName]_far -net_name [$net getName]_far
+    utl::info FLW 977 [format "%s: %d registers beyond %s um, buffered at (%.1f, %.1f)" \
+      [$net getName] [llength $far] $distance $x $y]
+    incr count
+  }
+  return $count
+}
+
 proc pad_subtrees {correction} {
   set block [ord::get_db_block]
   set pad_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
