@@ -125,3 +125,79 @@ buses then crossed the east part of the column. The top built on these lanes
 
 against -1.7 ps for the top on the committed lanes, so the change was not
 taken. Its stage still had the patch fault below, and it had no sign-off run.
+
+Full sign-off run and the lost patch wires
+------------------------------------------
+
+``signoff run signoff/scp_top.toml --record`` on the top above (4 jobs,
+1 h 55 min) gave SIGNOFF FAIL with 22 checks passing, among them lvs, grid,
+structure, equiv, crossings, bench, coverage, mutants, gatesim and power.
+Routing and drc failed:
+
+.. code-block:: text
+
+   fail rules/Min_Area/M2: 7735 in .../routing/violations.txt
+   fail rules/Corner_Spacing/M3: 1263 in .../routing/violations.txt
+   note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+   fail rule/V1.M2.EN.2: 9129 of 'enclosure of V1 by M2 on one side : 5nm'
+   fail rule/M3.S.6: 1076 of 'Min. corner-to-corner spacing between two M3 : 20nm'
+
+M6.W.2 is gone with the new grid. The open-net check of commit d4f5905
+extracts parasitics after the stage's last route and before the database is
+written, and extraction drops the router's patch wires, so the database and
+its GDS lost them. Static drop read 7.08% on VDD and 7.00% on VSS (7.26% in
+the probe).
+
+ECO stage of cc44bd2
+--------------------
+
+The stage now writes the database before each check, so the one written
+last is the one checked clean, and it gives the two far flip-flops a buffer
+of their own (``split_far_leaves``, 40 um). Run on a copy of the same routed
+top (4 threads), with three routes of the stub nets (five, two, none):
+
+.. code-block:: text
+
+   [INFO FLW-0977] clknet_leaf_44_clock_registers_center: 2 registers beyond 40.0 um, buffered at (217.6, 96.7)
+   repaired slow: setup WNS 16.0 ps, TNS 0.0 ps; hold WNS -3.7 ps, TNS -7.7 ps
+   repaired fast: setup WNS 141.7 ps, TNS 0.0 ps; hold WNS -23.0 ps, TNS -40.9 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ECO stage of a558711
+     - ECO stage of cc44bd2
+   * - setup at SS, sign-off
+     - -1.7 ps, 3 endpoints
+     - passes
+   * - hold at FF, sign-off
+     - -14.3 ps, 17 endpoints
+     - -23.0 ps, 11 endpoints
+   * - clock pins over 60 ps at TT
+     - 3, worst 219.9 ps
+     - 12, worst 77.0 ps
+   * - pins over 320 ps at SS
+     - 1,045
+     - 1,028
+   * - sign-off routing
+     - 9,787 min-area and 2,198 corner-spacing faults
+     - passes
+   * - lvs, grid, parasitics
+     - pass
+     - pass
+   * - static drop, VDD / VSS
+     - 7.08% / 7.00%
+     - 7.08% / 7.00%
+   * - flat setup at SS
+     - -134.8 ps
+     - -138.8 ps
+   * - register skew, flat
+     - 122.6 ps
+     - 145.9 ps
+
+The far flip-flops' clock now arrives at 422.0 ps at SS, later than before,
+since the long wire now drives the new buffer, so register skew and the hold
+misses at FF grew. The right fix is the flip-flops' placement. This top is
+handed off for its clean routing; drc and the other checks of a full run
+were not run on it.

@@ -14,34 +14,37 @@ hardened lanes and one hardened pairing partition, with 26 SRAM macros.
 ## Status
 
 Not signed off as a whole. The lane is signed off (SIGNOFF PASS). The
-pairing partition's full run of this pass gives SIGNOFF OPEN: 26 checks
-pass and structure stays open on the 156 unread `chain_data` bits listed
-below. The top's first full `signoff run` (on the top before the fixes
-below) passed 21 checks, among them lvs, equiv, routing, crossings, bench,
-coverage, mutants and gate simulation, and failed grid, ir, drc, structure,
-levels and record (`runs/top_transition.rst`). Its supply, structure and
-open-net faults are fixed; the route of the open net left two M2 shapes
-out of the GDS (lvs, cause not yet found), and the M6 width fault is fixed
-in the power grid script but not yet routed.
+pairing partition's full run gives SIGNOFF OPEN: 26 checks pass and
+structure stays open on the 156 unread `chain_data` bits listed below.
 
-The top handed off is the routed top of commit 1b52a12 after the ECO stage
-of commit d4f5905 (sub-tree pads, slew, setup and hold repair, supplies of the
-held cells, open nets routed again), which `signoff/scp_top.toml` reads.
-`signoff run --only parasitics,slack,clocks,electrical,lvs,grid` on it
-gives setup -110.7 ps at SS on 12 of 5,762 endpoints and hold -0.9 ps at FF
-on one scan link, and 1,050 partition pins over the 320 ps slew limit. Flat
-timing misses setup by 423.2 ps on a chain bus.
-Both partitions were rebuilt from a clean checkout of commit 3163d70 and
-routed to GDS with no router violation.
+The top was rebuilt from its floorplan with the 2.0 um supply mesh
+(`runs/top_power_grid.rst`, `runs/top_rebuild.rst`). Its full `signoff run
+--record` (top of commit a558711 after its ECO stage) passed 22 checks,
+among them lvs, grid, equiv, structure, crossings, bench, coverage, mutants
+and gate simulation. It failed routing and drc on about 10,000 min-area and
+spacing faults: the ECO stage's open-net check extracted parasitics before
+the database was written, and extraction drops the router's patch wires.
+Setup missed by 1.7 ps, hold by 14.3 ps at FF, and the static drop read
+7.08% against 2%.
 
-The top misses because its global route needs thirty congestion rounds and
-then sends part of the center channel's traffic round the lane block: 732
-placed nets cross the lanes' east column where the channel holds about 540
-tracks (`doc/design_review.rst`, row S3). A transition limit of 150 ps on
-the whole top, at global route and in the ECO stage, was tried and dropped,
-since its repeaters are legalized off the detoured routes into the channels
-(`runs/top_transition.rst`). The floorplan's channel capacity is the next
-work. What fails stands in `signoff/pending` with its figure.
+The top handed off is the same route after the ECO stage of commit cc44bd2,
+which writes the database before each such check and gives two far
+registers a clock buffer of their own; `signoff/scp_top.toml` reads it.
+`signoff run --only parasitics,slack,clocks,electrical,lvs,routing,grid,placement,ir`
+on it: setup, routing, lvs, grid and parasitics pass; hold misses by
+23.0 ps at FF on 11 endpoints (scan links into two hit-buffer flip-flops
+placed at the pairing partition, 100 um from their clock leaf), 12 clock pins
+of the register block reach 77 ps of transition against 60 ps, and 1,028
+partition pins are over the 320 ps slew limit. Drc has not been run on this
+top. Flat timing misses setup by 138.8 ps on a chain bus, whose nets reach
+the pairing partition with up to 1.4 ns of transition.
+
+The top's remaining misses come from the center channel's capacity
+(`doc/design_review.rst`, row S3): the chain buses cross the east lane
+column where the channel has too few tracks, and the global router uses
+little of the M6 above the lanes. Lane pins grouped by bus were tried and
+not taken (`runs/top_rebuild.rst`). What fails stands in `signoff/pending`
+with its figure.
 
 The RTL is frozen at commit 7735242. Later RTL changes need a reason from a
 report, a review or a failing test.
@@ -51,13 +54,13 @@ report, a review or a failing test.
 | specification, plan, design review | written (`doc/`); row S3 of the design review has no fix yet |
 | RTL of every level | frozen at 7735242 |
 | testbench | 12 runs, all pass; coverage 100% of lines and branches at every level |
-| mutants | lane 29 of 30 and 17 of 20, pairing partition 27 of 30 and 18 of 20 (frozen RTL, full run), top 29 of 30 and 19 of 20 caught |
+| mutants | lane 29 of 30 and 17 of 20, pairing partition 27 of 30 and 18 of 20, top 29 of 30 and 19 of 20 caught; the top's full run of a558711 passes its mutants item |
 | lane | rebuilt from a clean checkout and routed to GDS; its full `signoff run` gives SIGNOFF PASS: 27 checks pass, slack 36 of 36 items (setup +10.6 ps, hold +10.4 ps), DRC, LVS, routing, IR drop, power, equivalence, crossings, gate simulation, bench, coverage and mutants (`runs/top_clock_route.rst`) |
-| pairing partition | rebuilt from the frozen RTL and routed to GDS; its full `signoff run --record` of this pass gives SIGNOFF OPEN: 26 checks pass (slack 36 of 36 items, setup +39.3 ps, hold +12.4 ps, electrical, DRC, LVS, routing, IR drop, equivalence, gate simulation, mutants), and structure stays open on the 156 unread `chain_data` bits listed below |
-| top | routed top of 1b52a12 with the ECO stage of d4f5905, routed clean; `signoff run --only parasitics,slack,clocks,electrical,lvs,grid`: setup -110.7 ps at SS on 12 of 5,762 endpoints (chain bus and register block), hold -0.9 ps at FF on one scan link, 1,050 pins over 320 ps at SS (the partitions' pins, newly checked), one register clock pin at 63.2 ps against 60 ps at TT, parasitics and grid pass; lvs finds no open but 2 M2 shapes of the database missing from the GDS, which came with the route of the open net (cause not yet found) |
-| flat timing, IR drop across the levels | flat timing with the top of d4f5905 (see Targets): tap spread, insertion delay and register skew pass, setup misses by 423.2 ps on a chain bus and hold by 15.2 ps at FF on `pair_ready`; static IR drop across the levels 11.91% on VDD and 12.12% on VSS against 3% (`make check-ir`), nearly all of it in the top's grid |
-| scan shift, four-state reset simulation | both pass on the final netlists of every level (`make scan-shift`, `make reset-xprop XPROP_VIEWS="rtl netlist final"`), all twelve chains shifted; not yet run on the top of this pass |
-| hand-off views | written for both partitions (`make lane-views pairing-views`, slow, fast and typical Liberty); the top's are not yet written for the top of this pass |
+| pairing partition | rebuilt from the frozen RTL and routed to GDS; its full `signoff run --record` gives SIGNOFF OPEN: 26 checks pass (slack 36 of 36 items, setup +39.3 ps, hold +12.4 ps, electrical, DRC, LVS, routing, IR drop, equivalence, gate simulation, mutants), and structure stays open on the 156 unread `chain_data` bits listed below |
+| top | rebuilt from its floorplan with the scripts of a558711 and routed clean; ECO stage of cc44bd2; subset of `signoff run` as in Status: setup passes, hold -23.0 ps at FF, 12 clock pins at 77 ps, 1,028 pins over 320 ps, routing, lvs and grid pass, static drop 7.08% on VDD and 7.00% on VSS against 2%; full run of the same route after the ECO stage of a558711: 22 checks pass, routing and drc fail on lost patch wires |
+| flat timing, IR drop across the levels | flat timing with the handed-off top (see Targets): tap spread and insertion delay pass, setup misses by 138.8 ps on a chain bus, hold by 23.0 ps at FF, register skew by 45.9 ps at SS; static drop across the levels 7.50% on VDD and 7.41% on VSS against 3% (`make check-ir`) |
+| scan shift, four-state reset simulation | both pass on the final netlists of every level, the top's handed-off netlist included (`make scan-shift`, `make reset-xprop XPROP_VIEWS="rtl netlist final"`), all twelve chains shifted |
+| hand-off views | written for both partitions (`make lane-views pairing-views`) and for the handed-off top (`make top-views`: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC) |
 
 Known weaknesses:
 
@@ -71,28 +74,28 @@ Known weaknesses:
   write arbitration, pairing job order and hazard stalls), or are equivalent,
   and one is bit 18 of the PAIRS_IN counter, which no run within the bench's
   time limit reaches.
-* The top's global route reaches no overflow only by sending part of the
-  center channel's traffic round the lane block (358,098 um of wire against
-  259,833 um with ten rounds and 13,330 units of overflow). Wires of 100 to
-  270 ps on the register block's nets then make the setup misses. Holding
-  the hit buffer in the west channel by a placement region did not help
-  (11,483 units of overflow at thirty rounds).
-* The partitions' Liberty views carry no transition limit on their pins, and
-  the pairing view's setup check on a chain pin is one value whatever the
-  transition. Until this pass the top's repair and sign-off saw none of the
-  nets that reach those pins with 1 to 2 ns of transition after going round
-  the lane block. The sign-off constraints now set the library's 320 ps on
-  the design, so these pins stand as slew misses (about 1,050 at SS); flat
-  timing, which reads the partitions' netlists and parasitics, times them
-  in full.
-* The power grid script of commit 8ce4fe5 (four rows of cuts in each M5 to
-  M8 via stack) has not yet been run through the top's routing, so the top
-  handed off keeps the 317 M6 width errors of its earlier grid, and a
-  rebuild of the top from a clean checkout gives a different route from the
-  one signed off here.
+* The partitions' Liberty views carry no transition limit on their pins, so
+  the top's repair does not see the 1,028 nets that reach them with up to
+  1.4 ns of transition. The sign-off constraints set the library's 320 ps on
+  the design, so these pins stand as slew misses, and flat timing, which
+  reads the partitions' netlists and parasitics, times them in full. A
+  150 ps limit in the flow was tried and dropped (`runs/top_transition.rst`).
+* The global router derates M6 above a hardened block to 4 of its 9 tracks
+  in each routing cell, measured with the router's congestion map on the
+  placed top, and routes the chain buses in the channels.
+* Two hit-buffer flip-flops were placed 100 um from the other sinks of their
+  clock leaf. The ECO stage of cc44bd2 gives them a buffer of their own, which
+  cures their 220 ps of clock transition but leaves their clock 100 ps later
+  than the register mean; they set the register skew and the hold misses.
+* The drop analysis attaches each partition's current at the middle of its
+  M5 straps, so most of the top's figure is the straps' resistance between
+  that point and the nearest via stack (`runs/top_power_grid.rst`).
 * The global router's estimate of nets that already have wires is far too
   fast (the H-tree's taps at 80 ps against 120 ps extracted at SS), so hold
   is not repaired at the top's global route but only in its ECO stage.
+* Drc, and the checks other than those listed in Status, have not been run
+  on the handed-off top; a rebuild of the top from a clean checkout at
+  another thread count can give a different route.
 
 The locked planned sizes of the sign-off configuration (40,000 cells for each
 partition and 22,000 for the top) are twice the specification's estimates
@@ -104,34 +107,33 @@ corrected in `doc/plan.rst`, Size.
 
 Routed figures of the partitions are from `runs/frozen_rebuild.rst` (flow
 scripts of commit 997c77f), from the flow's final report with extracted
-parasitics. The top's are from `runs/top_transition.rst`: the routed top of
-commit 1b52a12 after the ECO stage of commit d4f5905, from `signoff run
---only parasitics,slack,clocks,electrical,lvs,grid` and the top's own report
-with one corner in each session. Utilization, channels, SLVT share and hold
-buffers are from `make check-layout` on the top of commit 997c77f. Flat
-timing, tap spread, insertion delay and register skew are from `make
-flat-timing` with the top of d4f5905 and the routed partitions. Placement
-figures are from `runs/first_placement.rst` (commit 0ab0cd1). Bench figures
-are from `signoff run --only bench,coverage,mutants` with the bench of
+parasitics. The top's are from `runs/top_rebuild.rst`: the handed-off top
+(route of a558711, ECO stage of cc44bd2), from `signoff run --only
+parasitics,slack,clocks,electrical,lvs,routing,grid,placement,ir`. Utilization,
+channels, SLVT share and hold buffers are from `make check-layout` on the top
+of a558711. Flat timing, tap spread, insertion delay and register skew are
+from `make flat-timing` with the handed-off top and the routed partitions.
+Placement figures are from `runs/first_placement.rst` (commit 0ab0cd1). Bench
+figures are from `signoff run --only bench,coverage,mutants` with the bench of
 commit 9c00575.
 
 | target | limit | measured | state |
 |---|---|---|---|
-| core clock, setup at SS | 938 ps | lane +17.1 ps, pairing +37.9 ps; top -110.7 ps (sign-off, 12 of 5,762 endpoints, a chain bus into the pairing partition and the register block) | open at the top |
-| hold at SS and FF | 0 ps, 8 ps margin in a partition | lane +27.8 / +9.6 ps, pairing +38.0 / +12.4 ps; top +18.4 ps at SS (top's report) / -0.9 ps at FF (sign-off, one scan link) | open at the top |
+| core clock, setup at SS | 938 ps | lane +17.1 ps, pairing +37.9 ps; top passes (+16.0 ps in the top's own report) | met at each level, missed in flat timing |
+| hold at SS and FF | 0 ps, 8 ps margin in a partition | lane +27.8 / +9.6 ps, pairing +38.0 / +12.4 ps; top +17.5 ps at SS / -23.0 ps at FF (sign-off, 11 scan links) | open at the top |
 | throughput | 32 cycles per pair | 32.0 (`workload` run, also over eight chain shapes) | met |
 | credit latency with a 7-cycle seeder | 5 cycles | at most 5 (`credit7` run asserts it) | met in simulation |
 | size | about 111,000 cells | 120,773 at synthesis with 4 comparators | planned size corrected to 121,000 (`doc/plan.rst`, Size) |
-| lane utilization | 54% | 54.1% at the start, 56.9% routed (`make check-layout`) | met |
+| lane utilization | 54% | 54.1% at the start, 57.1% routed (`make check-layout`) | met |
 | pairing utilization | 52% | 52.2% at the start with the width held for the top, 55.4% routed | met |
 | top channels | at most 12 um | west 11.66, center 10.96, south 10.80, between lanes 4.05, lanes to pairing 8.36 um | met |
-| SLVT share | at most 35% of cells | lane 5.6%, pairing 7.8%, top 3.8%, 5.9% of all 136,871 cells (routed, top of commit 997c77f) | met |
-| tap arrival spread | 20 ps | 10.7 ps at SS, 11.5 ps at FF (flat timing, top of d4f5905) | met |
-| insertion delay | 595 ps, 714 ps through the divider | 344.8 ps, 351.9 ps through the gate at SS (flat timing, top of d4f5905) | met |
-| register skew across the levels | 100 ps | `clk` 73.0 ps at SS, `axi_clk` 64.9 ps at FF (flat timing, top of d4f5905) | met |
-| hold buffers | under 10% of cell area | lane 5.94%, pairing 7.09%, top 3.53% of each level's cell area (routed, top of commit 997c77f) | met |
-| static IR drop | 3% per rail (1.0% partition, 2.0% top) | lane 0.42% / 0.41%, pairing 0.28% / 0.30% (their `ir` checks); top 11.49% on VDD and 11.71% on VSS, earlier grid (`signoff run --only ir`, top of d4f5905); 11.91% and 12.12% across the levels (`make check-ir`) | open |
-| flat timing with extracted parasitics | every target above | top of d4f5905: setup -423.2 ps at SS (lane 2 chain bus to the pairing partition), -60.1 ps at FF; hold -15.2 ps at FF (`pair_ready` to the pair counter); across partition boundaries at SS setup -60.7 ps distributor to lane, -103.7 ps lane to the register block and -423.2 ps lane to pairing | open |
+| SLVT share | at most 35% of cells | lane 5.4%, pairing 7.8%, top 3.7%, 5.8% of all 138,561 cells | met |
+| tap arrival spread | 20 ps | 11.0 ps at SS, 12.0 ps at FF (flat timing) | met |
+| insertion delay | 595 ps, 714 ps through the divider | 422.0 ps, 325.3 ps through the gate at SS (flat timing) | met |
+| register skew across the levels | 100 ps | `clk` 145.9 ps at SS, `axi_clk` 33.3 ps at FF (flat timing) | open |
+| hold buffers | under 10% of cell area | lane 6.63%, pairing 7.09%, top 4.73% of each level's cell area | met |
+| static IR drop | 3% per rail (1.0% partition, 2.0% top) | lane 0.42% / 0.41%, pairing 0.28% / 0.30% (their `ir` checks); top 7.08% on VDD and 7.00% on VSS; 7.50% and 7.41% across the levels (`make check-ir`) | open |
+| flat timing with extracted parasitics | every target above | setup -138.8 ps at SS (lane 2 chain bus to the pairing partition), +150.7 ps at FF; hold -23.0 ps at FF (scan link into a far hit-buffer flip-flop); across partition boundaries at SS setup -66.0 ps distributor to lane and -55.8 ps pairing to lane (`chain_ready`) | open |
 
 ## Layout of the repository
 
@@ -183,9 +185,10 @@ reference model's tests, `signoff run --only lock,design,bench,coverage,mutants`
 at every level, the lane's flow through placement, synthesis of the other
 levels, `signoff run --early` at every level and the floorplan and scan check.
 
-A CI run on a clean checkout of commit d4f5905, with three threads for each
-check on a machine busy with flow runs, passed all twelve steps in about 43
-minutes. Later commits change documents and records only.
+A CI run on a clean checkout of commit a558711, with three threads for each
+check on a machine busy with flow runs, passed all twelve steps in about 44
+minutes. Later commits change the top's ECO stage, which CI does not run,
+and documents and records.
 The early check of the top runs on its synthesized netlist without the
 partitions' timing views, so paths into and out of the partitions are not
 judged there.
