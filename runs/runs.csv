@@ -34,3 +34,4 @@ top_rebuild,2026-12-25,a558711,scp_top,5_2_route,-25.4,-25.4,-6.4,,0,,,,detailed
 top_rebuild,2026-12-25,a558711,scp_top,eco_repair,-1.7,-3.3,-14.3,,,1787.9,11237,,full sign-off run: 22 pass; routing and drc fail on patch wires lost to the open-net check's extraction; ir 7.08%; flat setup -134.8 ps
 top_rebuild,2026-12-25,af988ad,scp_lane,6_final,16.1,0.0,13.8,0,0,,,,trial branch: hit pins west and chain pins east on the lane edge; SIGNOFF PASS (27 checks)
 top_rebuild,2026-12-25,af988ad,scp_top,eco_repair,-77.3,-228.3,5.5,,,,,,trial branch: top on the grouped lane pins at 6 threads; routed -206.5 ps; not taken
+top_rebuild,2026-12-25,cc44bd2,scp_top,eco_repair,16.0,0.0,-23.0,,0,,,,ECO stage of cc44bd2 on the route of a558711 (4 threads): sign-off subset passes setup and routing; 12 clock pins at 77 ps; flat setup -138.8 ps; register skew 145.9 ps; handed off
