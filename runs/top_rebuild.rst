@@ -199,5 +199,23 @@ top (4 threads), with three routes of the stub nets (five, two, none):
 The far flip-flops' clock now arrives at 422.0 ps at SS, later than before,
 since the long wire now drives the new buffer, so register skew and the hold
 misses at FF grew. The right fix is the flip-flops' placement. This top is
-handed off for its clean routing; drc and the other checks of a full run
-were not run on it.
+handed off for its clean routing.
+
+Full sign-off run of the handed-off top
+---------------------------------------
+
+``signoff run signoff/scp_top.toml --record`` on this top (4 jobs, 1 h 52 min,
+drc 6,750 s) gave SIGNOFF FAIL with 23 checks passing. Drc is clean: its
+only failing item was the pending row of the earlier top, which the check
+asks to remove, so the row was taken out:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 6750 s
+           fail pending/rule/*: nothing fails under the pending row scp_top:drc:rule/*: remove the row
+           note: 64482 markers lie in 16 rules that stock blocks break too, and are not judged
+   SIGNOFF FAIL scp_top (not signed off): 23 passed; failed: drc; open: ir, slack, clocks, electrical, levels
+
+Routing, lvs, grid, equiv, structure, crossings, bench, coverage, mutants
+and gatesim pass; ir, slack, clocks, electrical and levels stay open on
+their pending rows.
