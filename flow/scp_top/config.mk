@@ -52,6 +52,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_grt.tcl
 # the detailed router then took hours to clear; thirty sent the surplus round
 # the lane block and left none.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -allow_congestion -verbose
+# The ECO stage's routes take the critical nets to the upper layers by their
+# resistance. At the top's own global route the same option stalled the
+# detailed route (runs/top_layer_assignment.rst).
+export ECO_GLOBAL_ROUTE_ARGS = $(GLOBAL_ROUTE_ARGS) -resistance_aware -critical_nets_percentage 30
 
 # finishing: M8 and M9 get their resistance, and each corner its parasitics
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/top_final.tcl

@@ -33,6 +33,23 @@ foreach inst [$block getInsts] {
     lappend locked [$inst getName]
   }
 }
+
+# The clock nets of moved registers are routed and extracted before the
+# sub-trees are padded and hold is repaired, so that both see their wires.
+set rehung [rehang_far_sinks 30.0]
+if {[llength $rehung]} {
+  foreach name $rehung {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_rehang.rpt {*}$::env(ECO_GLOBAL_ROUTE_ARGS)
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco_rehang.rpt \
+    -output_maze $::env(RESULTS_DIR)/maze_eco_rehang.log -verbose 1
+  extract_corners 6_eco_rehang
+  report_state rehung
+}
 split_far_leaves 40.0
 pad_subtrees $correction
 hold_tree 1
@@ -71,7 +88,7 @@ foreach inst $changed {
 utl::info FLW 987 "[llength $changed] cells new or resized, [dict size $touched] nets routed again"
 
 # the global router routes the nets without wires
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_repair.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_repair.rpt {*}$::env(ECO_GLOBAL_ROUTE_ARGS)
 # The router can stop on a pin without an access point (DRT-1231), on a net
 # that the repair did not touch. That net loses its wires too, and routing
 # starts again; the pin is read from the session's log.
@@ -113,7 +130,7 @@ for {set attempt 1} {1} {incr attempt} {
     }
     utl::info FLW 989 "routing again after DRT-1231 at $pin, net [$net getName]"
   }
-  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_repair.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_repair.rpt {*}$::env(ECO_GLOBAL_ROUTE_ARGS)
 }
 # The router can leave a pin unconnected with no violation: one net of the
 # ECO stage of commit a217257 was open (sign-off lvs). A net whose extracted
@@ -229,7 +246,7 @@ for {set attempt 1} {1} {incr attempt} {
     }
     utl::info FLW 976 "routing again net $name, which ends on a short stub"
   }
-  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_repair.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_repair.rpt {*}$::env(ECO_GLOBAL_ROUTE_ARGS)
   detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco_opens.rpt \
     -output_maze $::env(RESULTS_DIR)/maze_eco_opens.log -verbose 1
 }

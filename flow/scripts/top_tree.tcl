@@ -247,16 +247,62 @@ proc leaf_arrivals {correction} {
   return $means
 }
 
-# Every sub-tree's registers are brought to the partitions' mean register
-# arrival at SS with pads (BUFx4f, about 16.5 ps each). A root gets pads
-# behind it, so that the trunk's net stays as routed, while its latest leaf
-# buffer is early. Each leaf buffer whose registers are still early then
-# gets pads in front of it, up to four. A late sub-tree or leaf is reported
-# and left.
 # A sub-tree leaf can reach a register that the placer put far from the
 # leaf's other sinks: two hit-buffer flip-flops of the top of a558711 sat
 # 100 um from their leaf buffer, with 220 ps of clock transition and 80 ps of
-# extra latency. Such registers get a buffer of their own beside them.
+# extra latency, and a register-port flip-flop 87 um. Such a register moves
+# to the nearest leaf buffer of the same clock, since every sub-tree is
+# padded to the same arrival. The nets whose sinks changed are returned.
+proc rehang_far_sinks {distance} {
+  set limit [ord::microns_to_dbu $distance]
+  set leaves {}
+  set sinks {}
+  foreach {pin root} [register_roots] {
+    if {![regexp {^htree_([a-z]+)_} $root -> clock]} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set leaf [[$iterm getNet] getFirstOutput]
+    dict set leaves $clock [$leaf getInst] [list {*}[box_center [[$leaf getInst] getBBox]] [$iterm getNet]]
+    lappend sinks $iterm $clock $leaf
+  }
+
+  set changed {}
+  foreach {iterm clock leaf} $sinks {
+    lassign [box_center [[$iterm getInst] getBBox]] x y
+    lassign [box_center [[$leaf getInst] getBBox]] leaf_x leaf_y
+    set current [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+    if {$current <= $limit} {
+      continue
+    }
+    set best ""
+    set best_distance $current
+    dict for {inst place} [dict get $leaves $clock] {
+      lassign $place leaf_x leaf_y net
+      set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+      if {$distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    if {$best eq "" || $best_distance > $limit} {
+      continue
+    }
+    set old_net [$iterm getNet]
+    set new_net $best
+    $iterm disconnect
+    $iterm connect $new_net
+    dict set changed [$old_net getName] 1
+    dict set changed [$new_net getName] 1
+    utl::info FLW 972 [format "%s: moved from %s (%.1f um) to %s (%.1f um)" [$iterm getName] \
+      [$old_net getName] [ord::dbu_to_microns $current] [$new_net getName] [ord::dbu_to_microns $best_distance]]
+  }
+  array unset ::register_roots
+  return [dict keys $changed]
+}
+
+# Registers that stay far from every leaf of their clock get a buffer of
+# their own beside them.
 proc split_far_leaves {distance} {
   set block [ord::get_db_block]
   set limit [ord::microns_to_dbu $distance]
@@ -303,6 +349,12 @@ proc split_far_leaves {distance} {
   return $count
 }
 
+# Every sub-tree's registers are brought to the partitions' mean register
+# arrival at SS with pads (BUFx4f, about 16.5 ps each). A root gets pads
+# behind it, so that the trunk's net stays as routed, while its latest leaf
+# buffer is early. Each leaf buffer whose registers are still early then
+# gets pads in front of it, up to four. A late sub-tree or leaf is reported
+# and left.
 proc pad_subtrees {correction} {
   set block [ord::get_db_block]
   set pad_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
@@ -349,6 +401,7 @@ proc repair_top {correction hold_margin setup_margin} {
   set uncertainty [expr {8 + ceil($session_error)}]
   set_clock_uncertainty -hold $uncertainty -from [get_clocks axi_clk] -to [get_clocks clk]
   set_clock_uncertainty -hold $uncertainty -from [get_clocks clk] -to [get_clocks axi_clk]
+  set_max_transition 320 [current_design]
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin $setup_margin -verbose
   repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
