@@ -7,7 +7,7 @@ budgets across boundaries and corners, the clock and power plans, and the
 design's own hazards. A second review of the plan followed. Each row below is a
 fault that was shown with a failing case, the fix now in the plan and the
 specification, and the test or run that covers it. Row S3 was found later,
-in the top's global route, and has no fix yet. A run name refers to a run
+in the top's global route, and is fixed only in part. A run name refers to a run
 of the top-level testbench (``+test=NAME``).
 
 .. list-table::
@@ -141,9 +141,16 @@ of the top-level testbench (``+test=NAME``).
        for 41% more wire and wire delays of 100 to 290 ps between the top's
        repeaters.
      - serious
-     - None yet. The router takes the surplus round the lane block on M7
-       and the south and north channels, and the top misses setup on those
-       nets. The routed top of d4f5905 has almost no M6 above the lanes,
+     - Partly fixed in the top's ECO stage. The router takes the surplus
+       round the lane block on M7 and the south and north channels, on
+       routes of up to 600 um with long runs on M4. The ECO stage now
+       repairs slew against the library's 320 ps, so these nets get
+       repeaters, and its routes assign the critical nets to layers by
+       resistance. Flat timing then meets setup (+19.0 ps, lane to pairing
+       +167.4 ps) and hold, but 236 pins stay over 320 ps at SS and the
+       channel keeps its capacity. The same layer assignment at the top's
+       own global route gave +35.3 ps after repair, but its detailed route
+       stalled (``runs/top_layer_assignment.rst``). The routed top of d4f5905 has almost no M6 above the lanes,
        although the partitions leave M6 free: the global router derates M6
        above a hardened block to 4 of its 9 tracks in each routing cell,
        and a probe without other nets still found M6 routes across the
@@ -155,4 +162,5 @@ of the top-level testbench (``+test=NAME``).
        679 then crossed x = 200 um and the top missed setup by 77.3 ps
        after its ECO stage, so that change was not taken.
      - top global route (``runs/top_global_route.rst``,
-       ``runs/top_transition.rst``, ``runs/top_rebuild.rst``)
+       ``runs/top_transition.rst``, ``runs/top_rebuild.rst``,
+       ``runs/top_layer_assignment.rst``); flat timing

@@ -480,11 +480,16 @@ Extracted on its own, the routed clock gives:
 The global router's estimate of a net that already has wires comes out far
 too fast (taps at 80 ps at SS), so hold is not repaired at global routing.
 Slew is, and hold is repaired on the extracted route by the top's ECO stage
-(``make top-eco``, ``flow/scripts/top_eco_repair.tcl``). That stage pads each
-sub-tree with ``BUFx4f`` buffers behind its root and in front of its early
-leaf buffers, to the partitions' mean register arrival at SS, reads the
-constraints again for the port budgets of the padded tree, repairs slew and
-hold, and routes the changed nets. Only new and resized cells move. With both
+(``make top-eco``, ``flow/scripts/top_eco_repair.tcl``). That stage first
+moves each register that lies more than 30 um from its sub-tree leaf buffer
+to the nearest leaf buffer of the same clock, and routes and extracts those
+clock nets. It then pads each sub-tree with ``BUFx4f`` buffers behind its
+root and in front of its early leaf buffers, to the partitions' mean
+register arrival at SS, reads the constraints again for the port budgets of
+the padded tree, repairs slew against the library's 320 ps (the
+partitions' views give their pins no limit), setup and hold, and routes the
+changed nets. Its global routes assign the most critical 30% of the nets
+to layers by resistance. Only new and resized cells move. With both
 corners loaded, the session gives ``axi_clk`` one source latency at both
 corners, up to 24 ps off at the gate's output, so that error is added to
 the hold uncertainty between the two clocks for the repair, and taken off

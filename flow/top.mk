@@ -35,6 +35,7 @@ top-eco: top-final
 	$(call run_script,scp_top_eco,flow/scripts/top_eco_repair.tcl)
 	$(call orfs,scp_top_eco) do-6_final.sdc do-6_report do-gds
 	$(call top_report,6_final,scp_top_eco)
+	QT_QPA_PLATFORM=offscreen $(call run_script,scp_top_eco,flow/scripts/save_routed_image.tcl) OR_ARGS=-gui
 
 # one session for each corner
 top-views: top-eco

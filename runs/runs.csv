@@ -35,3 +35,7 @@ top_rebuild,2026-12-25,a558711,scp_top,eco_repair,-1.7,-3.3,-14.3,,,1787.9,11237
 top_rebuild,2026-12-25,af988ad,scp_lane,6_final,16.1,0.0,13.8,0,0,,,,trial branch: hit pins west and chain pins east on the lane edge; SIGNOFF PASS (27 checks)
 top_rebuild,2026-12-25,af988ad,scp_top,eco_repair,-77.3,-228.3,5.5,,,,,,trial branch: top on the grouped lane pins at 6 threads; routed -206.5 ps; not taken
 top_rebuild,2026-12-25,cc44bd2,scp_top,eco_repair,16.0,0.0,-23.0,,0,,,,ECO stage of cc44bd2 on the route of a558711 (4 threads): sign-off subset passes setup and routing; 12 clock pins at 77 ps; flat setup -138.8 ps; register skew 145.9 ps; handed off
+top_layer_assignment,2026-12-25,a558711,scp_top,global_route,-44.2,-113.7,-8.8,0,,,,,probe: resistance-aware layer assignment of 30% critical nets before repair (stock -231.3 ps); 1390 pins over 320 ps against 1571
+top_layer_assignment,2026-12-25,a558711,scp_top,detailed_route,34.1,0.0,-11.8,0,4950,,,,trial: the option and the 320 ps limit at global route (1460 wire buffers); detailed route stopped after five iterations; not taken
+top_layer_assignment,2026-12-25,a558711,scp_top,detailed_route,35.3,0.0,-11.8,0,96,,,,trial: the option alone at global route; detailed route stalled in its fifth iteration at 8 and 10 threads and with another seed; not taken
+top_layer_assignment,2026-12-25,eadc235,scp_top,eco_repair,19.0,0.0,3.5,,,1848.5,11827,,ECO stage of eadc235 on the route of a558711: setup and hold pass in sign-off; clock slew passes; 236 pins over 320 ps; flat setup +19.0 ps and hold +2.3 ps; register skew 64.4 ps

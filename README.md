@@ -17,49 +17,40 @@ Not signed off as a whole. The lane is signed off (SIGNOFF PASS). The
 pairing partition's full run gives SIGNOFF OPEN: 26 checks pass and
 structure stays open on the 156 unread `chain_data` bits listed below.
 
-The top was rebuilt from its floorplan with the 2.0 um supply mesh
-(`runs/top_power_grid.rst`, `runs/top_rebuild.rst`). Its full `signoff run
---record` (top of commit a558711 after its ECO stage) passed 22 checks,
-among them lvs, grid, equiv, structure, crossings, bench, coverage, mutants
-and gate simulation. It failed routing and drc on about 10,000 min-area and
-spacing faults: the ECO stage's open-net check extracted parasitics before
-the database was written, and extraction drops the router's patch wires.
-Setup missed by 1.7 ps, hold by 14.3 ps at FF, and the static drop read
-7.08% against 2%.
+The top handed off is the route of commit a558711 (rebuilt from its
+floorplan with the 2.0 um supply mesh, `runs/top_rebuild.rst`) after the
+ECO stage of commit eadc235 (`runs/top_layer_assignment.rst`);
+`signoff/scp_top.toml` reads it. The stage moves registers that lie far
+from their clock leaf to the nearest leaf of their clock, repairs slew
+against the library's 320 ps, and routes with resistance-aware layer
+assignment. On this top, `signoff run` passes setup (+19.0 ps at SS), hold
+(+3.5 ps at FF), clock slew, parasitics, lvs, grid, placement and
+structure; 236 pins stay over the 320 ps slew limit at SS, and the static
+drop misses its 2% limit. Flat timing across the levels now passes (setup
++19.0 ps at SS, hold +2.3 ps at FF), as do tap spread, insertion delay and
+register skew (64.4 ps). Its full `signoff run --record` is being run and
+is not yet recorded here; the top of the earlier ECO stage (cc44bd2) passed
+23 checks in its full run, drc included.
 
-The top handed off is the same route after the ECO stage of commit cc44bd2,
-which writes the database before each such check and gives two far
-registers a clock buffer of their own; `signoff/scp_top.toml` reads it.
-`signoff run --only parasitics,slack,clocks,electrical,lvs,routing,grid,placement,ir`
-on it: setup, routing, lvs, grid and parasitics pass; hold misses by
-23.0 ps at FF on 11 endpoints (scan links into two hit-buffer flip-flops
-placed at the pairing partition, 100 um from their clock leaf), 12 clock pins
-of the register block reach 77 ps of transition against 60 ps, and 1,028
-partition pins are over the 320 ps slew limit. Its full `signoff run
---record` passes 23 checks, drc included (the drc item failed only on the
-earlier top's pending row, now removed). Flat timing misses setup by 138.8 ps on a chain bus, whose nets reach
-the pairing partition with up to 1.4 ns of transition.
-
-The top's remaining misses come from the center channel's capacity
-(`doc/design_review.rst`, row S3): the chain buses cross the east lane
-column where the channel has too few tracks, and the global router uses
-little of the M6 above the lanes. Lane pins grouped by bus were tried and
-not taken (`runs/top_rebuild.rst`). What fails stands in `signoff/pending`
-with its figure.
+The remaining slew misses and part of the IR drop come from the center
+channel's capacity and the partitions' supply straps (`doc/design_review.rst`,
+row S3; `runs/top_power_grid.rst`). The same layer assignment at the top's
+own global route met setup there by 35.3 ps, but its detailed route stalled
+and was not taken. What fails stands in `signoff/pending` with its figure.
 
 The RTL is frozen at commit 7735242. Later RTL changes need a reason from a
 report, a review or a failing test.
 
 | item | state |
 |---|---|
-| specification, plan, design review | written (`doc/`); row S3 of the design review has no fix yet |
+| specification, plan, design review | written (`doc/`); row S3 of the design review is fixed only in part |
 | RTL of every level | frozen at 7735242 |
 | testbench | 12 runs, all pass; coverage 100% of lines and branches at every level |
 | mutants | lane 29 of 30 and 17 of 20, pairing partition 27 of 30 and 18 of 20, top 29 of 30 and 19 of 20 caught; the top's full run of a558711 passes its mutants item |
 | lane | rebuilt from a clean checkout and routed to GDS; its full `signoff run` gives SIGNOFF PASS: 27 checks pass, slack 36 of 36 items (setup +10.6 ps, hold +10.4 ps), DRC, LVS, routing, IR drop, power, equivalence, crossings, gate simulation, bench, coverage and mutants (`runs/top_clock_route.rst`) |
 | pairing partition | rebuilt from the frozen RTL and routed to GDS; its full `signoff run --record` gives SIGNOFF OPEN: 26 checks pass (slack 36 of 36 items, setup +39.3 ps, hold +12.4 ps, electrical, DRC, LVS, routing, IR drop, equivalence, gate simulation, mutants), and structure stays open on the 156 unread `chain_data` bits listed below |
-| top | rebuilt from its floorplan with the scripts of a558711 and routed clean; ECO stage of cc44bd2; subset of `signoff run` as in Status: setup passes, hold -23.0 ps at FF, 12 clock pins at 77 ps, 1,028 pins over 320 ps, routing, lvs and grid pass, static drop 7.08% on VDD and 7.00% on VSS against 2%; full run of the same route after the ECO stage of a558711: 22 checks pass, routing and drc fail on lost patch wires |
-| flat timing, IR drop across the levels | flat timing with the handed-off top (see Targets): tap spread and insertion delay pass, setup misses by 138.8 ps on a chain bus, hold by 23.0 ps at FF, register skew by 45.9 ps at SS; static drop across the levels 7.50% on VDD and 7.41% on VSS against 3% (`make check-ir`) |
+| top | route of a558711 (rebuilt from its floorplan, routed clean) after the ECO stage of eadc235; subset of `signoff run`: setup +19.0 ps, hold +3.5 ps at FF, clocks, parasitics, lvs, grid and placement pass, 236 pins over 320 ps; full run of the earlier ECO stage (cc44bd2) on the same route: 23 checks pass, drc included |
+| flat timing, IR drop across the levels | flat timing with the handed-off top passes: setup +19.0 ps at SS, hold +2.3 ps at FF, tap spread 10.2 ps, insertion delay 341.0 ps, register skew 64.4 ps; static drop across the levels 7.50% on VDD and 7.41% on VSS against 3% (`make check-ir`, top of cc44bd2) |
 | scan shift, four-state reset simulation | both pass on the final netlists of every level, the top's handed-off netlist included (`make scan-shift`, `make reset-xprop XPROP_VIEWS="rtl netlist final"`), all twelve chains shifted |
 | hand-off views | written for both partitions (`make lane-views pairing-views`) and for the handed-off top (`make top-views`: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC) |
 
@@ -75,19 +66,22 @@ Known weaknesses:
   write arbitration, pairing job order and hazard stalls), or are equivalent,
   and one is bit 18 of the PAIRS_IN counter, which no run within the bench's
   time limit reaches.
-* The partitions' Liberty views carry no transition limit on their pins, so
-  the top's repair does not see the 1,028 nets that reach them with up to
-  1.4 ns of transition. The sign-off constraints set the library's 320 ps on
-  the design, so these pins stand as slew misses, and flat timing, which
-  reads the partitions' netlists and parasitics, times them in full. A
-  150 ps limit in the flow was tried and dropped (`runs/top_transition.rst`).
+* The partitions' Liberty views carry no transition limit on their pins.
+  The ECO stage sets the library's 320 ps on the design for its repair, as
+  the sign-off constraints do, which took the pins over it from 1,028 to 236;
+  the rest are on nets routed round the lane block. The same limit at the
+  top's global route put 838 wire buffers into the center channel, and that
+  detailed route did not converge (`runs/top_layer_assignment.rst`).
 * The global router derates M6 above a hardened block to 4 of its 9 tracks
   in each routing cell, measured with the router's congestion map on the
   placed top, and routes the chain buses in the channels.
-* Two hit-buffer flip-flops were placed 100 um from the other sinks of their
-  clock leaf. The ECO stage of cc44bd2 gives them a buffer of their own, which
-  cures their 220 ps of clock transition but leaves their clock 100 ps later
-  than the register mean; they set the register skew and the hold misses.
+* The placer puts some of the top's registers far from their clock leaf
+  (two hit-buffer flip-flops 141 um away). The ECO stage moves them to the
+  nearest leaf of their clock; their placement itself is unchanged.
+* The detailed route of the top's global route with resistance-aware layer
+  assignment stalled in its fifth iteration in one worker's maze search, at
+  8 and 10 threads and with another seed; the net in that worker was not
+  found.
 * The drop analysis attaches each partition's current at the middle of its
   M5 straps, so most of the top's figure is the straps' resistance between
   that point and the nearest via stack (`runs/top_power_grid.rst`).
@@ -107,33 +101,35 @@ corrected in `doc/plan.rst`, Size.
 
 Routed figures of the partitions are from `runs/frozen_rebuild.rst` (flow
 scripts of commit 997c77f), from the flow's final report with extracted
-parasitics. The top's are from `runs/top_rebuild.rst`: the handed-off top
-(route of a558711, ECO stage of cc44bd2), from `signoff run --only
-parasitics,slack,clocks,electrical,lvs,routing,grid,placement,ir`. Utilization,
-channels, SLVT share and hold buffers are from `make check-layout` on the top
-of a558711. Flat timing, tap spread, insertion delay and register skew are
-from `make flat-timing` with the handed-off top and the routed partitions.
-Placement figures are from `runs/first_placement.rst` (commit 0ab0cd1). Bench
-figures are from `signoff run --only bench,coverage,mutants` with the bench of
-commit 9c00575.
+parasitics. The top's are from `runs/top_layer_assignment.rst`: the
+handed-off top (route of a558711, ECO stage of eadc235), from `signoff run
+--only parasitics,slack,clocks,electrical` and the top's own report. Its
+static drop is from the full run of the same route after the ECO stage of
+cc44bd2 (`runs/top_rebuild.rst`). Utilization, channels, SLVT share and
+hold buffers are from `make check-layout` with the handed-off top. Flat
+timing, tap spread, insertion delay and register skew are from `make
+flat-timing` with the handed-off top and the routed partitions. Placement
+figures are from `runs/first_placement.rst` (commit 0ab0cd1). Bench figures
+are from `signoff run --only bench,coverage,mutants` with the bench of commit
+9c00575.
 
 | target | limit | measured | state |
 |---|---|---|---|
-| core clock, setup at SS | 938 ps | lane +17.1 ps, pairing +37.9 ps; top passes (+16.0 ps in the top's own report) | met at each level, missed in flat timing |
-| hold at SS and FF | 0 ps, 8 ps margin in a partition | lane +27.8 / +9.6 ps, pairing +38.0 / +12.4 ps; top +17.5 ps at SS / -23.0 ps at FF (sign-off, 11 scan links) | open at the top |
+| core clock, setup at SS | 938 ps | lane +17.1 ps, pairing +37.9 ps, top +19.0 ps (sign-off); flat +19.0 ps | met |
+| hold at SS and FF | 0 ps, 8 ps margin in a partition | lane +27.8 / +9.6 ps, pairing +38.0 / +12.4 ps; top +16.5 ps at SS (own report) / +3.5 ps at FF (sign-off); flat +16.5 / +2.3 ps | met |
 | throughput | 32 cycles per pair | 32.0 (`workload` run, also over eight chain shapes) | met |
 | credit latency with a 7-cycle seeder | 5 cycles | at most 5 (`credit7` run asserts it) | met in simulation |
 | size | about 111,000 cells | 120,773 at synthesis with 4 comparators | planned size corrected to 121,000 (`doc/plan.rst`, Size) |
 | lane utilization | 54% | 54.1% at the start, 57.1% routed (`make check-layout`) | met |
 | pairing utilization | 52% | 52.2% at the start with the width held for the top, 55.4% routed | met |
 | top channels | at most 12 um | west 11.66, center 10.96, south 10.80, between lanes 4.05, lanes to pairing 8.36 um | met |
-| SLVT share | at most 35% of cells | lane 5.4%, pairing 7.8%, top 3.7%, 5.8% of all 138,561 cells | met |
-| tap arrival spread | 20 ps | 11.0 ps at SS, 12.0 ps at FF (flat timing) | met |
-| insertion delay | 595 ps, 714 ps through the divider | 422.0 ps, 325.3 ps through the gate at SS (flat timing) | met |
-| register skew across the levels | 100 ps | `clk` 145.9 ps at SS, `axi_clk` 33.3 ps at FF (flat timing) | open |
-| hold buffers | under 10% of cell area | lane 6.63%, pairing 7.09%, top 4.73% of each level's cell area | met |
-| static IR drop | 3% per rail (1.0% partition, 2.0% top) | lane 0.42% / 0.41%, pairing 0.28% / 0.30% (their `ir` checks); top 7.08% on VDD and 7.00% on VSS; 7.50% and 7.41% across the levels (`make check-ir`) | open |
-| flat timing with extracted parasitics | every target above | setup -138.8 ps at SS (lane 2 chain bus to the pairing partition), +150.7 ps at FF; hold -23.0 ps at FF (scan link into a far hit-buffer flip-flop); across partition boundaries at SS setup -66.0 ps distributor to lane and -55.8 ps pairing to lane (`chain_ready`) | open |
+| SLVT share | at most 35% of cells | lane 5.4%, pairing 7.8%, top 3.5%, 5.8% of all 139,151 cells | met |
+| tap arrival spread | 20 ps | 10.2 ps at SS, 10.7 ps at FF (flat timing) | met |
+| insertion delay | 595 ps, 714 ps through the divider | 341.0 ps, 325.2 ps through the gate at SS (flat timing) | met |
+| register skew across the levels | 100 ps | `clk` 64.4 ps at SS, `axi_clk` 37.1 ps at FF (flat timing) | met |
+| hold buffers | under 10% of cell area | lane 6.63%, pairing 7.09%, top 4.51% of each level's cell area | met |
+| static IR drop | 3% per rail (1.0% partition, 2.0% top) | lane 0.42% / 0.41%, pairing 0.28% / 0.30% (their `ir` checks); top 7.08% on VDD and 7.00% on VSS (top of cc44bd2); 7.50% and 7.41% across the levels (`make check-ir`) | open |
+| flat timing with extracted parasitics | every target above | setup +19.0 ps at SS, +147.5 ps at FF; hold +16.5 ps at SS, +2.3 ps at FF; across partition boundaries at SS setup +43.4 ps distributor to lane, +167.4 ps lane to pairing, +160.3 ps pairing to lane; 236 pins over 320 ps at SS in sign-off, IR drop as above | met but for slew and IR drop |
 
 ## Layout of the repository
 
