@@ -38,4 +38,4 @@ top_rebuild,2026-12-25,cc44bd2,scp_top,eco_repair,16.0,0.0,-23.0,,0,,,,ECO stage
 top_layer_assignment,2026-12-25,a558711,scp_top,global_route,-44.2,-113.7,-8.8,0,,,,,probe: resistance-aware layer assignment of 30% critical nets before repair (stock -231.3 ps); 1390 pins over 320 ps against 1571
 top_layer_assignment,2026-12-25,a558711,scp_top,detailed_route,34.1,0.0,-11.8,0,4950,,,,trial: the option and the 320 ps limit at global route (1460 wire buffers); detailed route stopped after five iterations; not taken
 top_layer_assignment,2026-12-25,a558711,scp_top,detailed_route,35.3,0.0,-11.8,0,96,,,,trial: the option alone at global route; detailed route stalled in its fifth iteration at 8 and 10 threads and with another seed; not taken
-top_layer_assignment,2026-12-25,eadc235,scp_top,eco_repair,19.0,0.0,3.5,,,1848.5,11827,,ECO stage of eadc235 on the route of a558711: setup and hold pass in sign-off; clock slew passes; 236 pins over 320 ps; flat setup +19.0 ps and hold +2.3 ps; register skew 64.4 ps
+top_layer_assignment,2026-12-25,eadc235,scp_top,eco_repair,19.0,0.0,3.5,,0,1848.5,11827,,ECO stage of eadc235 on the route of a558711: setup and hold pass in sign-off; clock slew passes; 236 pins over 320 ps; flat setup +19.0 ps and hold +2.3 ps; register skew 64.4 ps; full run SIGNOFF OPEN (26 pass; electrical, ir, levels open); handed off

@@ -208,3 +208,23 @@ Of the 236 pins over the limit at SS, about 180 are partition pins and 45
 are inputs of the stage's wire buffers, on nets that still go round the lane
 block. ``make check-layout`` passes (top hold buffers 4.51% of its cell
 area, SLVT 5.8% of all cells).
+
+Full sign-off run
+-----------------
+
+``signoff run signoff/scp_top.toml --record`` on the handed-off top
+(10 jobs, 39 minutes, drc 2,347 s):
+
+.. code-block:: text
+
+   fail slew/func/SS: 236 pins over; worst wire4861/A 0.6768 ns (at most 0.32)
+   fail drop/VDD: 7.0844 % (at most 2), 49.6 mV at u_lane0 (59.136, 170.611)
+   fail drop/VSS: 7.0041 % (at most 2), 49 mV at u_pairing (253.56, 115.418)
+   PASS  drc          3 of 3 items passed, 2347 s
+   SIGNOFF OPEN scp_top (not signed off): 26 passed; open: ir, electrical, levels
+
+``make check-ir`` adds the lane's drop: 7.50% on VDD and 7.41% on VSS against
+3%, as before, since the ECO stage leaves the grid and the partitions'
+currents as they were. ``make scan-shift`` (all twelve chains) and the
+four-state reset simulation on the final netlist pass. The top's views were
+written again (``top_views.tcl``, one corner a session).

@@ -25,12 +25,14 @@ from their clock leaf to the nearest leaf of their clock, repairs slew
 against the library's 320 ps, and routes with resistance-aware layer
 assignment. On this top, `signoff run` passes setup (+19.0 ps at SS), hold
 (+3.5 ps at FF), clock slew, parasitics, lvs, grid, placement and
-structure; 236 pins stay over the 320 ps slew limit at SS, and the static
-drop misses its 2% limit. Flat timing across the levels now passes (setup
-+19.0 ps at SS, hold +2.3 ps at FF), as do tap spread, insertion delay and
-register skew (64.4 ps). Its full `signoff run --record` is being run and
-is not yet recorded here; the top of the earlier ECO stage (cc44bd2) passed
-23 checks in its full run, drc included.
+structure. Its full `signoff run --record` gives SIGNOFF OPEN: 26 checks
+pass, among them drc, lvs, routing, equiv, crossings, bench, coverage,
+mutants and gate simulation, and three stay open on their pending rows:
+electrical (236 pins over the 320 ps slew limit at SS), ir (static drop
+7.08% on VDD and 7.00% on VSS against 2%) and levels (the pairing
+partition's open structure item). Flat timing across the levels passes
+(setup +19.0 ps at SS, hold +2.3 ps at FF), as do tap spread, insertion
+delay and register skew (64.4 ps).
 
 The remaining slew misses and part of the IR drop come from the center
 channel's capacity and the partitions' supply straps (`doc/design_review.rst`,
@@ -46,11 +48,11 @@ report, a review or a failing test.
 | specification, plan, design review | written (`doc/`); row S3 of the design review is fixed only in part |
 | RTL of every level | frozen at 7735242 |
 | testbench | 12 runs, all pass; coverage 100% of lines and branches at every level |
-| mutants | lane 29 of 30 and 17 of 20, pairing partition 27 of 30 and 18 of 20, top 29 of 30 and 19 of 20 caught; the top's full run of a558711 passes its mutants item |
+| mutants | lane 29 of 30 and 17 of 20, pairing partition 27 of 30 and 18 of 20, top 29 of 30 and 19 of 20 caught; the top's full runs of a558711 and eadc235 pass their mutants item |
 | lane | rebuilt from a clean checkout and routed to GDS; its full `signoff run` gives SIGNOFF PASS: 27 checks pass, slack 36 of 36 items (setup +10.6 ps, hold +10.4 ps), DRC, LVS, routing, IR drop, power, equivalence, crossings, gate simulation, bench, coverage and mutants (`runs/top_clock_route.rst`) |
 | pairing partition | rebuilt from the frozen RTL and routed to GDS; its full `signoff run --record` gives SIGNOFF OPEN: 26 checks pass (slack 36 of 36 items, setup +39.3 ps, hold +12.4 ps, electrical, DRC, LVS, routing, IR drop, equivalence, gate simulation, mutants), and structure stays open on the 156 unread `chain_data` bits listed below |
-| top | route of a558711 (rebuilt from its floorplan, routed clean) after the ECO stage of eadc235; subset of `signoff run`: setup +19.0 ps, hold +3.5 ps at FF, clocks, parasitics, lvs, grid and placement pass, 236 pins over 320 ps; full run of the earlier ECO stage (cc44bd2) on the same route: 23 checks pass, drc included |
-| flat timing, IR drop across the levels | flat timing with the handed-off top passes: setup +19.0 ps at SS, hold +2.3 ps at FF, tap spread 10.2 ps, insertion delay 341.0 ps, register skew 64.4 ps; static drop across the levels 7.50% on VDD and 7.41% on VSS against 3% (`make check-ir`, top of cc44bd2) |
+| top | route of a558711 (rebuilt from its floorplan, routed clean) after the ECO stage of eadc235; full `signoff run --record` gives SIGNOFF OPEN: 26 checks pass (setup +19.0 ps, hold +3.5 ps at FF, clocks, drc, lvs, routing, grid, equivalence, crossings, gate simulation, bench, coverage, mutants), electrical (236 pins over 320 ps), ir and levels open |
+| flat timing, IR drop across the levels | flat timing with the handed-off top passes: setup +19.0 ps at SS, hold +2.3 ps at FF, tap spread 10.2 ps, insertion delay 341.0 ps, register skew 64.4 ps; static drop across the levels 7.50% on VDD and 7.41% on VSS against 3% (`make check-ir`) |
 | scan shift, four-state reset simulation | both pass on the final netlists of every level, the top's handed-off netlist included (`make scan-shift`, `make reset-xprop XPROP_VIEWS="rtl netlist final"`), all twelve chains shifted |
 | hand-off views | written for both partitions (`make lane-views pairing-views`) and for the handed-off top (`make top-views`: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC) |
 
@@ -88,8 +90,9 @@ Known weaknesses:
 * The global router's estimate of nets that already have wires is far too
   fast (the H-tree's taps at 80 ps against 120 ps extracted at SS), so hold
   is not repaired at the top's global route but only in its ECO stage.
-* A rebuild of the top from a clean checkout at
-  another thread count can give a different route.
+* A rebuild of the top from a clean checkout at another thread count can
+  give a different route. The handed-off top's ECO stage ran at 4 threads
+  and its route at 10.
 
 The locked planned sizes of the sign-off configuration (40,000 cells for each
 partition and 22,000 for the top) are twice the specification's estimates
@@ -103,9 +106,7 @@ Routed figures of the partitions are from `runs/frozen_rebuild.rst` (flow
 scripts of commit 997c77f), from the flow's final report with extracted
 parasitics. The top's are from `runs/top_layer_assignment.rst`: the
 handed-off top (route of a558711, ECO stage of eadc235), from `signoff run
---only parasitics,slack,clocks,electrical` and the top's own report. Its
-static drop is from the full run of the same route after the ECO stage of
-cc44bd2 (`runs/top_rebuild.rst`). Utilization, channels, SLVT share and
+--record` and the top's own report. Utilization, channels, SLVT share and
 hold buffers are from `make check-layout` with the handed-off top. Flat
 timing, tap spread, insertion delay and register skew are from `make
 flat-timing` with the handed-off top and the routed partitions. Placement
@@ -128,7 +129,7 @@ are from `signoff run --only bench,coverage,mutants` with the bench of commit
 | insertion delay | 595 ps, 714 ps through the divider | 341.0 ps, 325.2 ps through the gate at SS (flat timing) | met |
 | register skew across the levels | 100 ps | `clk` 64.4 ps at SS, `axi_clk` 37.1 ps at FF (flat timing) | met |
 | hold buffers | under 10% of cell area | lane 6.63%, pairing 7.09%, top 4.51% of each level's cell area | met |
-| static IR drop | 3% per rail (1.0% partition, 2.0% top) | lane 0.42% / 0.41%, pairing 0.28% / 0.30% (their `ir` checks); top 7.08% on VDD and 7.00% on VSS (top of cc44bd2); 7.50% and 7.41% across the levels (`make check-ir`) | open |
+| static IR drop | 3% per rail (1.0% partition, 2.0% top) | lane 0.42% / 0.41%, pairing 0.28% / 0.30% (their `ir` checks); top 7.08% on VDD and 7.00% on VSS; 7.50% and 7.41% across the levels (`make check-ir`) | open |
 | flat timing with extracted parasitics | every target above | setup +19.0 ps at SS, +147.5 ps at FF; hold +16.5 ps at SS, +2.3 ps at FF; across partition boundaries at SS setup +43.4 ps distributor to lane, +167.4 ps lane to pairing, +160.3 ps pairing to lane; 236 pins over 320 ps at SS in sign-off, IR drop as above | met but for slew and IR drop |
 
 ## Layout of the repository
@@ -181,10 +182,9 @@ reference model's tests, `signoff run --only lock,design,bench,coverage,mutants`
 at every level, the lane's flow through placement, synthesis of the other
 levels, `signoff run --early` at every level and the floorplan and scan check.
 
-A CI run on a clean checkout of commit a558711, with three threads for each
-check on a machine busy with flow runs, passed all twelve steps in about 44
-minutes. Later commits change the top's ECO stage, which CI does not run,
-and documents and records.
+A CI run on a clean checkout of commit 41d1e95, with four threads for each
+check on a machine busy with a sign-off run, passed all twelve steps in
+about 45 minutes. Later commits change only documents and records.
 The early check of the top runs on its synthesized netlist without the
 partitions' timing views, so paths into and out of the partitions are not
 judged there.
