@@ -23,8 +23,10 @@ top-final: top-route
 	$(call top_report,6_final)
 
 # The ECO stage starts from a copy of the routed top and ends at the flow's
-# final report and GDS, in a folder of its own: the sub-trees padded on the
-# extracted wires, and slew, setup and hold repaired.
+# final report and GDS, in a folder of its own. Its first round pads the
+# sub-trees on the extracted wires and repairs slew, setup and hold, and its
+# second routes the detoured nets again and repairs once more, and its third
+# routes again the nets that are still detoured.
 eco_results = $(BUILD_DIR)/scp_top_eco/results
 .PHONY: top-eco
 top-eco: top-final
@@ -33,6 +35,14 @@ top-eco: top-final
 	  cp $(BUILD_DIR)/scp_top/results/6_final.$$extension $(eco_results)/6_0_routed.$$extension; \
 	done
 	$(call run_script,scp_top_eco,flow/scripts/top_eco_repair.tcl)
+	cp $(eco_results)/6_1_fill.odb $(eco_results)/6_1_repaired.odb
+	cp $(eco_results)/6_1_fill.sdc $(eco_results)/6_1_repaired.sdc
+	cp $(eco_results)/6_eco_repair.spef $(eco_results)/6_1_repaired.spef
+	$(call run_script,scp_top_eco,flow/scripts/top_eco_slew.tcl)
+	cp $(eco_results)/6_1_fill.odb $(eco_results)/6_2_slew.odb
+	cp $(eco_results)/6_1_fill.sdc $(eco_results)/6_2_slew.sdc
+	cp $(eco_results)/6_eco_slew.spef $(eco_results)/6_2_slew.spef
+	$(call run_script,scp_top_eco,flow/scripts/top_eco_detours.tcl)
 	$(call orfs,scp_top_eco) do-6_final.sdc do-6_report do-gds
 	$(call top_report,6_final,scp_top_eco)
 	QT_QPA_PLATFORM=offscreen $(call run_script,scp_top_eco,flow/scripts/save_routed_image.tcl) OR_ARGS=-gui

@@ -1,0 +1,280 @@
+# Steps shared by the ECO rounds on the routed top
+
+# Only new and resized cells move: the others are locked until the
+# legalization after the repairs. Returns {masters locked}.
+proc lock_placed {} {
+  set masters {}
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked [$inst getName]
+    }
+  }
+  return [list $masters $locked]
+}
+
+# legalizes the new and resized cells and returns them
+proc legalize_changed {masters locked} {
+  set block [ord::get_db_block]
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+      if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+      }
+    }
+  }
+  detailed_placement
+  foreach name $locked {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  check_placement -verbose
+  return $changed
+}
+
+# The router can stop on a pin without an access point (DRT-1231), on a net
+# that the repair did not touch. The pin is read from the session's log.
+proc pins_without_access {} {
+  set channel [open $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log]
+  set text [read $channel]
+  close $channel
+  set pins {}
+  foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+    lappend pins $pin
+  }
+  return [lsort -unique $pins]
+}
+
+# Wires of every net at a new or resized cell are routed again.
+proc route_changed {changed name} {
+  set nets {}
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  utl::info FLW 987 "[llength $changed] cells new or resized, [dict size $nets] nets routed again"
+  route_again [dict values $nets] $name
+}
+
+# The nets lose their wires, and the global router routes the nets without
+# wires. After DRT-1231 the pin's net loses its wires too, and routing
+# starts again.
+proc route_again {nets name} {
+  set block [ord::get_db_block]
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$name.rpt {*}$::env(ECO_GLOBAL_ROUTE_ARGS)
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco_$name.rpt \
+                   -output_maze $::env(RESULTS_DIR)/maze_eco_$name.log -verbose 1} message]} {
+      break
+    }
+    if {$attempt >= 4 || ![string match *DRT-1231* $message]} {
+      error $message
+    }
+    foreach pin [pins_without_access] {
+      regexp {^(.*)/([^/]+)$} [string map {\\ {}} $pin] -> inst_name term_name
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        foreach other [$block getInsts] {
+          if {[string map {\\ {}} [$other getName]] eq $inst_name} {
+            set inst $other
+            break
+          }
+        }
+      }
+      if {$inst eq "NULL"} {
+        utl::error FLW 993 "no cell $inst_name for the pin without access point"
+      }
+      set net [[$inst findITerm $term_name] getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      utl::info FLW 989 "routing again after DRT-1231 at $pin, net [$net getName]"
+    }
+    global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$name.rpt {*}$::env(ECO_GLOBAL_ROUTE_ARGS)
+  }
+}
+
+# {xMin yMin xMax yMax} of a net's wires in DBU
+proc wire_box {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set xs {}
+  set ys {}
+  while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$opcode == $::odb::dbWireDecoder_POINT || $opcode == $::odb::dbWireDecoder_POINT_EXT} {
+      lassign [$decoder getPoint] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {![llength $xs]} {
+    utl::error FLW 970 "no points in the wires of [[$wire getNet] getName]"
+  }
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+    [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+
+# Signal nets whose wires reach further than the margin beyond the box of
+# their pins (the sum over both axes). On the top of eadc235, 142 of the 144
+# nets over 320 ps ran so round the lane block after the ECO stage's route.
+proc detoured_nets {margin} {
+  set limit [ord::microns_to_dbu $margin]
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach term [concat [$net getITerms] [$net getBTerms]] {
+      set box [$term getBBox]
+      lappend xs [$box xMin] [$box xMax]
+      lappend ys [$box yMin] [$box yMax]
+    }
+    lassign [wire_box [$net getWire]] x0 y0 x1 y1
+    set pin_span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$x1 - $x0 + $y1 - $y0 - $pin_span > $limit} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# The router can leave a pin unconnected with no violation: one net of the
+# ECO stage of commit a217257 was open (sign-off lvs). A net whose extracted
+# parasitics reach only some of its pins is routed again.
+proc open_nets {} {
+  extract_corners 6_open_check
+  file delete $::env(RESULTS_DIR)/6_open_check.spef
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set text [sta::redirect_string_end]
+  set start [string first "partially unannotated drivers" $text]
+  if {![regexp {Found (\d+) partially unannotated drivers} $text -> count] || $start < 0} {
+    utl::error FLW 994 "no parasitic annotation report"
+  }
+  set nets {}
+  foreach line [lrange [split [string range $text $start end] "\n"] 1 end] {
+    set name [string trim $line]
+    if {$name eq ""} {
+      continue
+    }
+    set pattern [string map {[ \\[ ] \\]} [string map {\\ {}} $name]]
+    set pin [get_pins -quiet $pattern]
+    if {![llength $pin]} {
+      set pin [get_ports -quiet $pattern]
+    }
+    if {![llength $pin]} {
+      utl::error FLW 995 "unread line in the parasitic annotation report: $line"
+    }
+    dict set nets [get_full_name [get_nets -of_objects $pin]] 1
+  }
+  if {[dict size $nets] != $count} {
+    utl::error FLW 996 "$count drivers with partial parasitics, [dict size $nets] nets read"
+  }
+  return [dict keys $nets]
+}
+
+# The router can also end a wire on a stub shorter than the wire's half width
+# with no extension, such as ( 156750 * ) ( 156753 * 0 ) on M2. The database
+# then extends the wire 6 nm past the stub, and the GDS writer, which reads
+# the whole path as one, ends it at the stub (sign-off lvs, gds/wires). Such
+# nets are routed again. Only the M2 and M3 half width (9 nm) is tested.
+proc stub_nets {} {
+  set block [ord::get_db_block]
+  set path $::env(RESULTS_DIR)/6_stub_check.def
+  write_def $path
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  file delete $path
+  set start [string first "\nNETS " $text]
+  if {$start < 0} {
+    utl::error FLW 973 "no nets in the written DEF"
+  }
+  set nets {}
+  foreach chunk [split [string map [list "\n    - " \x01] [string range $text $start end]] \x01] {
+    if {![regexp {^(\S+)} $chunk -> name]} {
+      continue
+    }
+    set ends [concat \
+      [regexp -all -inline {\(\s+(\d+)\s+\*\s+\)\s+\(\s+(\d+)\s+\*\s+(\d+)\s+\)} $chunk] \
+      [regexp -all -inline {\(\s+\*\s+(\d+)\s+\)\s+\(\s+\*\s+(\d+)\s+(\d+)\s+\)} $chunk]]
+    foreach {all from to extension} $ends {
+      if {abs($to - $from) + $extension < 9} {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+          set net [$block findNet [string map {\\ {}} $name]]
+        }
+        if {$net eq "NULL"} {
+          utl::error FLW 974 "no net $name in the database"
+        }
+        dict set nets [$net getName] 1
+      }
+    }
+  }
+  return [dict keys $nets]
+}
+
+# Fill and supplies, then the database is written as 6_1_fill.odb. Extraction
+# drops the router's patch wires (sign-off routing found 7,735 M2 min-area
+# faults on the top of a558711), so the database is written before each
+# check, and the last one written is the one checked clean.
+proc finish_routes {name} {
+  set block [ord::get_db_block]
+  filler_placement $::env(FILL_CELLS)
+  # global_connect passes over cells held against repair, which left the
+  # H-tree's cells and pads without supply
+  hold_tree 0
+  global_connect
+  hold_tree 1
+
+  for {set attempt 1} {1} {incr attempt} {
+    write_db $::env(RESULTS_DIR)/6_1_fill.odb
+    set opens [open_nets]
+    set stubs [stub_nets]
+    if {![llength $opens] && ![llength $stubs]} {
+      break
+    }
+    if {$attempt > 3} {
+      if {[llength $opens]} {
+        utl::error FLW 997 "nets still open: $opens"
+      }
+      utl::warn FLW 975 "wires still ending on a short stub: $stubs"
+      break
+    }
+    foreach net_name $opens {
+      set net [$block findNet $net_name]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      utl::info FLW 998 "routing again open net $net_name"
+    }
+    foreach net_name $stubs {
+      set net [$block findNet $net_name]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      utl::info FLW 976 "routing again net $net_name, which ends on a short stub"
+    }
+    global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$name.rpt {*}$::env(ECO_GLOBAL_ROUTE_ARGS)
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco_${name}_opens.rpt \
+      -output_maze $::env(RESULTS_DIR)/maze_eco_${name}_opens.log -verbose 1
+  }
+}

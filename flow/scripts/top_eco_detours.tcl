@@ -1,0 +1,31 @@
+# Third ECO round on the routed top: the second round's repair routes its
+# new nets among the rest, and some of them, and some of the nets that it
+# routed again, still run round the lane block (21 on the top of eadc235).
+# Those are routed once more, with nothing else changed. The round starts
+# from the second round's database, constraints and parasitics (6_2_slew.*)
+# and writes 6_1_fill.odb for the flow's final report and GDS.
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(FLOW_SCRIPTS)/top_clock.tcl
+source $::env(FLOW_SCRIPTS)/top_tree.tcl
+source $::env(FLOW_SCRIPTS)/top_eco.tcl
+load_design 6_2_slew.odb 6_2_slew.sdc
+set_propagated_clock [all_clocks]
+define_process_corner -ext_model_index 0 X
+read_parasitics $::env(RESULTS_DIR)/6_2_slew.spef
+
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(FLOW_SCRIPTS)/top_grt.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+remove_fillers
+hold_tree 1
+
+set detoured [detoured_nets 40.0]
+utl::info FLW 969 "[llength $detoured] nets reach more than 40 um beyond their pins"
+route_again $detoured detours_again
+finish_routes detours_again
+
+file copy -force $::env(RESULTS_DIR)/6_2_slew.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+file copy -force $::env(RESULTS_DIR)/6_2_slew.sdc $::env(RESULTS_DIR)/5_route.sdc
+extract_corners 6_eco_detours_again
+report_state detours_again
+report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/top_eco_detours_again_slew.rpt
