@@ -1,7 +1,9 @@
 # Third ECO round on the routed top: the second round's repair routes its
 # new nets among the rest, and some of them, and some of the nets that it
-# routed again, still run round the lane block (21 on the top of eadc235).
-# Those are routed once more, with nothing else changed. The round starts
+# routed again, still run round the lane block. Those are routed once more,
+# with nothing else changed. The margin is tighter than the second round's:
+# at 40 um, a net of the settings that reached 32.5 um beyond its pins kept
+# 486 ps at two lane pins (runs/top_eco_detours.rst). The round starts
 # from the second round's database, constraints and parasitics (6_2_slew.*)
 # and writes 6_1_fill.odb for the flow's final report and GDS.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -19,8 +21,8 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 remove_fillers
 hold_tree 1
 
-set detoured [detoured_nets 40.0]
-utl::info FLW 969 "[llength $detoured] nets reach more than 40 um beyond their pins"
+set detoured [detoured_nets 30.0]
+utl::info FLW 969 "[llength $detoured] nets reach more than 30 um beyond their pins"
 route_again $detoured detours_again
 finish_routes detours_again
 
