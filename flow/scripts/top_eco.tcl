@@ -1,5 +1,22 @@
 # Steps shared by the ECO rounds on the routed top
 
+# the round's starting database, constraints and parasitics (NAME.*)
+proc open_round {name} {
+  load_design $name.odb $name.sdc
+  set_propagated_clock [all_clocks]
+  define_process_corner -ext_model_index 0 X
+  read_parasitics $::env(RESULTS_DIR)/$name.spef
+}
+
+# The flow's steps set the dont-use list each; without it, repair took
+# HB1xp67 delay cells as wire buffers (560 ps of slew).
+proc prepare_changes {} {
+  set_dont_use $::env(DONT_USE_CELLS)
+  uplevel #0 source $::env(FLOW_SCRIPTS)/top_grt.tcl
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  remove_fillers
+}
+
 # Only new and resized cells move: the others are locked until the
 # legalization after the repairs. Returns {masters locked}.
 proc lock_placed {} {
@@ -277,4 +294,15 @@ proc finish_routes {name} {
     detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco_${name}_opens.rpt \
       -output_maze $::env(RESULTS_DIR)/maze_eco_${name}_opens.log -verbose 1
   }
+}
+
+# the flow's constraints with the budgets of the padded tree, less the
+# session's correction, and the round's parasitics and figures
+proc close_round {name} {
+  unset_session_error
+  write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+  file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/5_route.sdc
+  extract_corners 6_eco_$name
+  report_state $name
+  report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/top_eco_${name}_slew.rpt
 }

@@ -10,15 +10,8 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_SCRIPTS)/top_clock.tcl
 source $::env(FLOW_SCRIPTS)/top_tree.tcl
 source $::env(FLOW_SCRIPTS)/top_eco.tcl
-load_design 6_2_slew.odb 6_2_slew.sdc
-set_propagated_clock [all_clocks]
-define_process_corner -ext_model_index 0 X
-read_parasitics $::env(RESULTS_DIR)/6_2_slew.spef
-
-set_dont_use $::env(DONT_USE_CELLS)
-source $::env(FLOW_SCRIPTS)/top_grt.tcl
-set_routing_layers -signal M2-M7 -clock M4-M7
-remove_fillers
+open_round 6_2_slew
+prepare_changes
 hold_tree 1
 
 set detoured [detoured_nets 30.0]

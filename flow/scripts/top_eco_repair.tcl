@@ -7,19 +7,10 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_SCRIPTS)/top_clock.tcl
 source $::env(FLOW_SCRIPTS)/top_tree.tcl
 source $::env(FLOW_SCRIPTS)/top_eco.tcl
-load_design 6_0_routed.odb 6_0_routed.sdc
+open_round 6_0_routed
 set block [ord::get_db_block]
-set_propagated_clock [all_clocks]
-define_process_corner -ext_model_index 0 X
-read_parasitics $::env(RESULTS_DIR)/6_0_routed.spef
 report_state routed
-
-# The flow's steps set the dont-use list each; without it, repair took
-# HB1xp67 delay cells as wire buffers (560 ps of slew).
-set_dont_use $::env(DONT_USE_CELLS)
-source $::env(FLOW_SCRIPTS)/top_grt.tcl
-set_routing_layers -signal M2-M7 -clock M4-M7
-remove_fillers
+prepare_changes
 hold_tree 0
 set correction [gate_correction]
 
@@ -51,10 +42,4 @@ repair_top $correction 10 0
 set changed [legalize_changed $masters $locked]
 route_changed $changed repair
 finish_routes repair
-
-# the flow's constraints, with the budgets of the padded tree
-unset_session_error
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
-file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/5_route.sdc
-extract_corners 6_eco_repair
-report_state repaired
+close_round repair

@@ -10,16 +10,9 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_SCRIPTS)/top_clock.tcl
 source $::env(FLOW_SCRIPTS)/top_tree.tcl
 source $::env(FLOW_SCRIPTS)/top_eco.tcl
-load_design 6_1_repaired.odb 6_1_repaired.sdc
-set_propagated_clock [all_clocks]
-define_process_corner -ext_model_index 0 X
-read_parasitics $::env(RESULTS_DIR)/6_1_repaired.spef
+open_round 6_1_repaired
 report_state first_round
-
-set_dont_use $::env(DONT_USE_CELLS)
-source $::env(FLOW_SCRIPTS)/top_grt.tcl
-set_routing_layers -signal M2-M7 -clock M4-M7
-remove_fillers
+prepare_changes
 hold_tree 1
 
 set detoured [detoured_nets 40.0]
@@ -35,10 +28,4 @@ repair_top $correction 10 0
 set changed [legalize_changed $masters $locked]
 route_changed $changed slew
 finish_routes slew
-
-unset_session_error
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
-file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/5_route.sdc
-extract_corners 6_eco_slew
-report_state slew_repaired
-report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/top_eco_slew_slew.rpt
+close_round slew
