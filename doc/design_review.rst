@@ -147,10 +147,14 @@ of the top-level testbench (``+test=NAME``).
        repairs slew against the library's 320 ps, so these nets get
        repeaters, and its routes assign the critical nets to layers by
        resistance. Flat timing then meets setup (+19.0 ps, lane to pairing
-       +167.4 ps) and hold, but 236 pins stay over 320 ps at SS and the
-       channel keeps its capacity. The same layer assignment at the top's
-       own global route gave +35.3 ps after repair, but its detailed route
-       stalled (``runs/top_layer_assignment.rst``). The routed top of d4f5905 has almost no M6 above the lanes,
+       +167.4 ps) and hold. Two more rounds of the stage route again the
+       nets that its own route sent round the lane block and repair once
+       more, and 7 pins stay over 320 ps at SS (2 at TT, none at FF)
+       (``runs/top_eco_detours.rst``). The channel keeps its capacity. The
+       same layer assignment at the top's own global route gave +35.3 ps
+       after repair, but its detailed route stalled, and routed in two
+       calls it ended at -203.9 ps after the ECO stage's first round
+       (``runs/top_layer_assignment.rst``). The routed top of d4f5905 has almost no M6 above the lanes,
        although the partitions leave M6 free: the global router derates M6
        above a hardened block to 4 of its 9 tracks in each routing cell,
        and a probe without other nets still found M6 routes across the

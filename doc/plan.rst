@@ -489,11 +489,16 @@ register arrival at SS, reads the constraints again for the port budgets of
 the padded tree, repairs slew against the library's 320 ps (the
 partitions' views give their pins no limit), setup and hold, and routes the
 changed nets. Its global routes assign the most critical 30% of the nets
-to layers by resistance. Only new and resized cells move. With both
-corners loaded, the session gives ``axi_clk`` one source latency at both
-corners, up to 24 ps off at the gate's output, so that error is added to
-the hold uncertainty between the two clocks for the repair, and taken off
-before the constraints are written.
+to layers by resistance. Only new and resized cells move. Those routes are
+laid among the wires that the stage keeps, and the global router sends some
+of them round the lane block. A second round therefore routes again every
+signal net whose wires reach more than 40 um beyond the box of its pins,
+extracts the top and repairs once more, and a third routes again the nets
+that are still so detoured (``top_eco_slew.tcl``, ``top_eco_detours.tcl``).
+With both corners loaded, the session gives ``axi_clk`` one source latency
+at both corners, up to 24 ps off at the gate's output, so that error is
+added to the hold uncertainty between the two clocks for each repair, and
+taken off before the constraints are written.
 
 Each partition builds its own tree from its clock pin, of ``BUFx12`` (LVT)
 buffers, with clock wires estimated at the resistance of M5. The SRAMs'

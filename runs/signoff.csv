@@ -35,15 +35,15 @@ scp_top,bench_credit_latency_max,9
 scp_top,bench_cycles_per_pair,32
 scp_top,bench_cycles_per_pair16,73.38
 scp_top,bench_cycles_per_pair_shapes,32
-scp_top,cell_area_um2,1848.53
+scp_top,cell_area_um2,1851.66
 scp_top,core_area_um2,63267.4
 scp_top,die_area_um2,64369
 scp_top,excepted_endpoints,0
 scp_top,exceptions,4
-scp_top,hold_slack_ns,0.003503
+scp_top,hold_slack_ns,0.009772
 scp_top,period_ns,0.938
-scp_top,power_mw,228.941
-scp_top,setup_slack_ns,0.019031
+scp_top,power_mw,228.912
+scp_top,setup_slack_ns,0.020581
 scp_top,synth_cells,9443
 scp_top,timed_endpoints,11870
-scp_top,wire_length_um,270672
+scp_top,wire_length_um,235078

@@ -228,3 +228,45 @@ Full sign-off run
 currents as they were. ``make scan-shift`` (all twelve chains) and the
 four-state reset simulation on the final netlist pass. The top's views were
 written again (``top_views.tcl``, one corner a session).
+
+Detailed route in two calls
+---------------------------
+
+The resistance-aware global route above (``5_1_grt.odb`` of that trial) was
+taken through detailed routing again in a scratch copy of the flow, with
+the router's end iteration set so that the stalling iteration is never
+started and a second call to carry on (8 threads):
+
+* ``DETAILED_ROUTE_END_ITERATION = 5`` still ran iteration 5, the guide-tile
+  iteration, which stalled in one worker as before and was stopped.
+* At 4, the flow's call ended with 96 violations (the same counts as
+  before). The router keeps the end iteration between calls in a session,
+  so the second call also ended after iteration 4, with 126 violations
+  (182 182 182 142 126).
+* The ECO stage's first round, a session of its own whose routes run to the
+  router's default end iteration, cleared them: each of its detailed routes
+  ended with no violation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at SS
+     - route of a558711 (stock assignment)
+     - route with the option
+   * - setup WNS, routed, in the ECO session
+     - -25.4 ps
+     - +23.5 ps
+   * - setup WNS after the ECO stage's first round
+     - +19.0 ps (flow's report)
+     - -203.9 ps (flow's report)
+   * - slew repair in that round
+     - 536 nets, 627 buffers
+     - 537 nets, 628 buffers
+   * - hold buffers in that round
+     - 316
+     - 293
+
+The worst path after the round runs from a lane's ``chains_dropped[10]`` to
+``s_axi_rdata[10]``, with four hold buffers and a wire buffer input at
+225 ps of transition. The route with the option was not taken, and the
+settings above are not in the flow.
