@@ -53,7 +53,11 @@ from the database, constraints and parasitics of the one before:
 3. ``top_eco_detours.tcl``: the nets still detoured after the second
    round's routes are routed once more, with nothing else changed.
 
-The steps shared by the rounds are in ``top_eco.tcl``.
+The steps shared by the rounds are in ``top_eco.tcl``. After the runs below,
+the rounds' opening and closing steps were moved into procedures there
+(commit eb8ab76), with the same commands in the same order. Only the
+opening was run again, on the second round's database (the same 65 detoured
+nets and the same slack); the stage was not run again in full with them.
 
 Run
 ---
