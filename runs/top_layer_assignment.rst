@@ -270,3 +270,38 @@ The worst path after the round runs from a lane's ``chains_dropped[10]`` to
 ``s_axi_rdata[10]``, with four hold buffers and a wire buffer input at
 225 ps of transition. The route with the option was not taken, and the
 settings above are not in the flow.
+
+The ECO stage's second and third rounds (``runs/top_eco_detours.rst``)
+were then run on that database in the same scratch copy (3 and 10
+threads). Figures are from each round's own session, with both corners
+loaded, and no sign-off run was made:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - after the first round
+     - after the second
+     - after the third
+   * - nets routed again for detours
+     -
+     - 757 (40 um)
+     - 169 (30 um)
+   * - setup WNS at SS
+     - -203.9 ps (flow's report)
+     - +49.4 ps
+     - +49.8 ps
+   * - hold WNS at SS / FF
+     - +11.4 / -7.5 ps (flow's report)
+     - +21.0 / +10.0 ps
+     - +24.1 / +10.0 ps
+   * - pins over 320 ps
+     - 537 nets at the first repair
+     - 87
+     - 20, worst 413 ps
+
+With its detours routed again, this route meets setup at SS by about 29 ps
+more than the handed-off top, and leaves more pins over the slew limit
+(20 against 7 in the same report). Its detailed route still needs the two
+shorter calls, whose second one ends with violations, so it stays outside
+the flow.
