@@ -25,8 +25,9 @@ top-final: top-route
 # The ECO stage starts from a copy of the routed top and ends at the flow's
 # final report and GDS, in a folder of its own. Its first round pads the
 # sub-trees on the extracted wires and repairs slew, setup and hold, and its
-# second routes the detoured nets again and repairs once more, and its third
-# routes again the nets that are still detoured.
+# second routes the detoured nets again and repairs once more, its third
+# routes again the nets that are still detoured, and its fourth the nets
+# that are still long.
 eco_results = $(BUILD_DIR)/scp_top_eco/results
 .PHONY: top-eco
 top-eco: top-final
@@ -43,6 +44,10 @@ top-eco: top-final
 	cp $(eco_results)/6_1_fill.sdc $(eco_results)/6_2_slew.sdc
 	cp $(eco_results)/6_eco_slew.spef $(eco_results)/6_2_slew.spef
 	$(call run_script,scp_top_eco,flow/scripts/top_eco_detours.tcl)
+	cp $(eco_results)/6_1_fill.odb $(eco_results)/6_3_detours.odb
+	cp $(eco_results)/6_1_fill.sdc $(eco_results)/6_3_detours.sdc
+	cp $(eco_results)/6_eco_detours_again.spef $(eco_results)/6_3_detours.spef
+	$(call run_script,scp_top_eco,flow/scripts/top_eco_long.tcl)
 	$(call orfs,scp_top_eco) do-6_final.sdc do-6_report do-gds
 	$(call top_report,6_final,scp_top_eco)
 	QT_QPA_PLATFORM=offscreen $(call run_script,scp_top_eco,flow/scripts/save_routed_image.tcl) OR_ARGS=-gui

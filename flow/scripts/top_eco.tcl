@@ -87,14 +87,17 @@ proc route_changed {changed name} {
 # The nets lose their wires, and the global router routes the nets without
 # wires. After DRT-1231 the pin's net loses its wires too, and routing
 # starts again.
-proc route_again {nets name} {
+proc route_again {nets name {global_route_args ""}} {
+  if {$global_route_args eq ""} {
+    set global_route_args $::env(ECO_GLOBAL_ROUTE_ARGS)
+  }
   set block [ord::get_db_block]
   foreach net $nets {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$name.rpt {*}$::env(ECO_GLOBAL_ROUTE_ARGS)
+  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$name.rpt {*}$global_route_args
   for {set attempt 1} {1} {incr attempt} {
     if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco_$name.rpt \
                    -output_maze $::env(RESULTS_DIR)/maze_eco_$name.log -verbose 1} message]} {
@@ -123,7 +126,7 @@ proc route_again {nets name} {
       }
       utl::info FLW 989 "routing again after DRT-1231 at $pin, net [$net getName]"
     }
-    global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$name.rpt {*}$::env(ECO_GLOBAL_ROUTE_ARGS)
+    global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$name.rpt {*}$global_route_args
   }
 }
 
@@ -168,6 +171,63 @@ proc detoured_nets {margin} {
     set pin_span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
     if {$x1 - $x0 + $y1 - $y0 - $pin_span > $limit} {
       lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# length of a net's wires in DBU
+proc routed_length {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set length 0
+  set points 0
+  set previous {}
+  while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$opcode == $::odb::dbWireDecoder_PATH || $opcode == $::odb::dbWireDecoder_JUNCTION
+        || $opcode == $::odb::dbWireDecoder_SHORT} {
+      set previous {}
+    } elseif {$opcode == $::odb::dbWireDecoder_POINT || $opcode == $::odb::dbWireDecoder_POINT_EXT} {
+      set point [lrange [$decoder getPoint] 0 1]
+      incr points
+      if {[llength $previous]} {
+        set length [expr {$length + abs([lindex $point 0] - [lindex $previous 0])
+                          + abs([lindex $point 1] - [lindex $previous 1])}]
+      }
+      set previous $point
+    }
+  }
+  if {!$points} {
+    utl::error FLW 968 "no points in the wires of [[$wire getNet] getName]"
+  }
+  return $length
+}
+
+# Signal nets whose wires are longer than the given multiple of the box of
+# their pins (the sum over both axes) plus the margin. A net can stay inside
+# the box margin of detoured_nets and still run long, as a settings net of
+# the top of cd1601f did (391 um of wire for a 114 um box, 397 ps at two
+# lane pins).
+proc long_nets {factor margin} {
+  set limit [ord::microns_to_dbu $margin]
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach term [concat [$net getITerms] [$net getBTerms]] {
+      set box [$term getBBox]
+      lappend xs [$box xMin] [$box xMax]
+      lappend ys [$box yMin] [$box yMax]
+    }
+    set pin_span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set length [routed_length [$net getWire]]
+    if {$length > $factor * $pin_span + $limit} {
+      lappend nets $net
+      utl::info FLW 967 [format "%s: %.1f um of wire for a %.1f um pin box" [$net getName] \
+        [ord::dbu_to_microns $length] [ord::dbu_to_microns $pin_span]]
     }
   }
   return $nets
