@@ -150,25 +150,38 @@ proc wire_box {wire} {
     [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
 }
 
+# signal nets with wires that the ECO rounds may route again
+proc routed_signal_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch] && [$net getWire] ne "NULL"} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# width plus height of the box of a net's pins in DBU
+proc pin_span {net} {
+  set xs {}
+  set ys {}
+  foreach term [concat [$net getITerms] [$net getBTerms]] {
+    set box [$term getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
 # Signal nets whose wires reach further than the margin beyond the box of
 # their pins (the sum over both axes). On the top of eadc235, 142 of the 144
 # nets over 320 ps ran so round the lane block after the ECO stage's route.
 proc detoured_nets {margin} {
   set limit [ord::microns_to_dbu $margin]
   set nets {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [$net getWire] eq "NULL"} {
-      continue
-    }
-    set xs {}
-    set ys {}
-    foreach term [concat [$net getITerms] [$net getBTerms]] {
-      set box [$term getBBox]
-      lappend xs [$box xMin] [$box xMax]
-      lappend ys [$box yMin] [$box yMax]
-    }
+  foreach net [routed_signal_nets] {
     lassign [wire_box [$net getWire]] x0 y0 x1 y1
-    set pin_span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set pin_span [pin_span $net]
     if {$x1 - $x0 + $y1 - $y0 - $pin_span > $limit} {
       lappend nets $net
     }
@@ -211,18 +224,8 @@ proc routed_length {wire} {
 proc long_nets {factor margin} {
   set limit [ord::microns_to_dbu $margin]
   set nets {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [$net getWire] eq "NULL"} {
-      continue
-    }
-    set xs {}
-    set ys {}
-    foreach term [concat [$net getITerms] [$net getBTerms]] {
-      set box [$term getBBox]
-      lappend xs [$box xMin] [$box xMax]
-      lappend ys [$box yMin] [$box yMax]
-    }
-    set pin_span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  foreach net [routed_signal_nets] {
+    set pin_span [pin_span $net]
     set length [routed_length [$net getWire]]
     if {$length > $factor * $pin_span + $limit} {
       lappend nets $net
