@@ -24,7 +24,11 @@ for vt in flavors:
         libs.append(path)
 
 # logic cells and flops
-functional = args.output + ".liberty.v"
+# The models are written under names of this process and renamed at the
+# end, because the scan shift and the reset simulation can build them at
+# the same time.
+functional = f"{args.output}.{os.getpid()}.liberty.v"
+partial = f"{args.output}.{os.getpid()}"
 script = "".join(f"read_liberty -ignore_miss_func {path}\n" for path in libs)
 script += f"write_verilog -noattr {functional}\n"
 result = subprocess.run(["yosys", "-q", "-p", script], capture_output=True, text=True)
@@ -41,7 +45,7 @@ if not gates:
 physical = ["TAPCELL", "TAPCELL_WITH_FILLER", "FILLER", "FILLERxp5",
             "DECAPx1", "DECAPx2", "DECAPx4", "DECAPx6", "DECAPx10"]
 
-with open(args.output, "w") as out:
+with open(partial, "w") as out:
     out.write("`timescale 1ns/1ps\n\n")
     out.write(open(functional).read())
     for suffix in flavors.values():
@@ -57,6 +61,7 @@ with open(args.output, "w") as out:
         for cell in physical:
             out.write(f"\nmodule {cell}_ASAP7_75t_{suffix};\nendmodule\n")
 os.remove(functional)
+os.replace(partial, args.output)
 
 count = len(re.findall(r"^module ", open(args.output).read(), re.M))
 print(f"{count} cell models from {len(libs)} Liberty files: {args.output}")
