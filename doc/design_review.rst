@@ -149,8 +149,10 @@ of the top-level testbench (``+test=NAME``).
        resistance. Flat timing then meets setup (+19.0 ps, lane to pairing
        +167.4 ps) and hold. Two more rounds of the stage route again the
        nets that its own route sent round the lane block and repair once
-       more, and 7 pins stay over 320 ps at SS (2 at TT, none at FF)
-       (``runs/top_eco_detours.rst``). The channel keeps its capacity. The
+       more, which left 7 pins over 320 ps at SS
+       (``runs/top_eco_detours.rst``), and a fourth routes the nets that
+       are still long with no extra congestion rounds, after which no pin
+       is over the limit (``runs/top_eco_long.rst``). The channel keeps its capacity. The
        same layer assignment at the top's own global route gave +35.3 ps
        after repair, but its detailed route stalled, and routed in two
        calls it ended at -203.9 ps after the ECO stage's first round
@@ -167,4 +169,5 @@ of the top-level testbench (``+test=NAME``).
        after its ECO stage, so that change was not taken.
      - top global route (``runs/top_global_route.rst``,
        ``runs/top_transition.rst``, ``runs/top_rebuild.rst``,
-       ``runs/top_layer_assignment.rst``); flat timing
+       ``runs/top_layer_assignment.rst``, ``runs/top_eco_long.rst``);
+       flat timing

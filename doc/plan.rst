@@ -495,6 +495,10 @@ of them round the lane block. A second round therefore routes again every
 signal net whose wires reach more than 40 um beyond the box of its pins,
 extracts the top and repairs once more, and a third routes again the nets
 that are still so detoured (``top_eco_slew.tcl``, ``top_eco_detours.tcl``).
+Those routes clear the global router's overflow by detours again, so a
+fourth round routes every net whose wires are longer than 1.5 times its pin
+box plus 30 um with no extra congestion rounds, and leaves the overflow to
+the detailed router (``top_eco_long.tcl``).
 With both corners loaded, the session gives ``axi_clk`` one source latency
 at both corners, up to 24 ps off at the gate's output, so that error is
 added to the hold uncertainty between the two clocks for each repair, and

@@ -42,3 +42,5 @@ top_layer_assignment,2026-12-25,eadc235,scp_top,eco_repair,19.0,0.0,3.5,,0,1848.
 top_layer_assignment,2026-12-25,4798eec,scp_top,eco_repair,-203.9,-978.8,-7.5,,0,,,,trial outside the flow: the resistance-aware global route detailed-routed in two calls ended after iteration 4 (126 violations) and the ECO stage's first round (8 threads); setup lost on lane status to s_axi_rdata with stacked hold buffers; not taken
 top_eco_detours,2026-12-25,4798eec,scp_top,eco_detours,19.9,0.0,10.1,,0,,,,ECO rounds on the hand-off of eadc235: second round (222 detoured nets routed again; 6 wire and 36 hold buffers; 6 threads) then a third at 40 um (21 nets); sign-off electrical 9 pins over 320 ps at SS, worst 486 ps (run stopped before drc); not taken
 top_eco_detours,2026-12-25,cd1601f,scp_top,eco_detours,20.6,0.0,9.8,,0,1851.7,11869,,ECO stage in three rounds on the route of a558711 (third round at 30 um, 65 nets): sign-off 7 pins over 320 ps at SS (236 before); flat setup +20.6 ps and hold +2.3 ps; full run SIGNOFF OPEN (26 pass; electrical, ir, levels open); handed off
+top_eco_long,2026-12-25,cd1601f,scp_top,eco_long,20.2,0.0,9.9,,0,,,,trial outside the flow: fourth round at twice the pin box plus 30 um (7 nets routed again) on the third round of cd1601f; the round's session left 1 pin over 320 ps (wire5018/A 325 ps); not taken
+top_eco_long,2026-12-25,15bd1bb,scp_top,eco_long,20.0,0.0,9.8,,0,1851.7,11869,,ECO stage in four rounds on the route of a558711 (fourth round: 29 nets longer than 1.5 times their pin box plus 30 um routed again with no extra congestion rounds): sign-off no pin over 320 ps (7 before); flat setup +20.0 ps and hold +2.4 ps; full run SIGNOFF OPEN (27 pass; ir and levels open); handed off

@@ -40,10 +40,10 @@ scp_top,core_area_um2,63267.4
 scp_top,die_area_um2,64369
 scp_top,excepted_endpoints,0
 scp_top,exceptions,4
-scp_top,hold_slack_ns,0.009772
+scp_top,hold_slack_ns,0.009767
 scp_top,period_ns,0.938
-scp_top,power_mw,228.912
-scp_top,setup_slack_ns,0.020581
+scp_top,power_mw,228.91
+scp_top,setup_slack_ns,0.020044
 scp_top,synth_cells,9443
 scp_top,timed_endpoints,11870
-scp_top,wire_length_um,235078
+scp_top,wire_length_um,232787

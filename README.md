@@ -19,26 +19,29 @@ structure stays open on the 156 unread `chain_data` bits listed below.
 
 The top handed off is the route of commit a558711 (rebuilt from its
 floorplan with the 2.0 um supply mesh, `runs/top_rebuild.rst`) after the
-ECO stage of commit cd1601f (`runs/top_eco_detours.rst`);
-`signoff/scp_top.toml` reads it. The stage runs in three rounds. The first
+ECO stage of commit 15bd1bb (`runs/top_eco_long.rst`), whose first three
+rounds are those of commit cd1601f (`runs/top_eco_detours.rst`);
+`signoff/scp_top.toml` reads it. The stage runs in four rounds. The first
 moves registers that lie far from their clock leaf to the nearest leaf of
 their clock, pads the sub-trees, repairs slew against the library's
 320 ps, setup and hold, and routes with resistance-aware layer assignment.
 The second routes again every net that its route sent round the lane
-block and repairs once more on the extracted wires, and the third routes
-again the nets that are still detoured. Its full `signoff run --record`
-gives SIGNOFF OPEN: 26 checks pass, among them slack (setup +20.6 ps at SS,
-hold +9.8 ps at FF), clocks, drc, lvs, routing, equiv, crossings, bench,
-coverage, mutants and gate simulation, and three stay open on their pending
-rows: electrical (7 pins over the 320 ps slew limit at SS, 2 at TT, none at
-FF), ir (static drop 7.08% on VDD and 7.00% on VSS against 2%) and levels
+block and repairs once more on the extracted wires, the third routes
+again the nets that are still detoured, and the fourth routes the nets that
+are still long with no extra congestion rounds. Its full `signoff run
+--record` gives SIGNOFF OPEN: 27 checks pass, among them slack (setup
++20.0 ps at SS, hold +9.8 ps at FF), electrical (worst transition 297.5 ps
+at SS against 320 ps), clocks, drc, lvs, routing, equiv, crossings, bench,
+coverage, mutants and gate simulation, and two stay open on their pending
+rows: ir (static drop 7.08% on VDD and 7.00% on VSS against 2%) and levels
 (the pairing partition's open structure item). Flat timing across the
-levels passes (setup +20.6 ps at SS, hold +2.3 ps at FF), as do tap spread,
-insertion delay and register skew (64.9 ps).
+levels passes (setup +20.0 ps at SS, hold +2.4 ps at FF), as do tap
+spread, insertion delay and register skew (65.0 ps).
 
-The remaining slew misses come from the center channel's capacity
-(`doc/design_review.rst`, row S3), and most of the IR drop from the
-partitions' supply straps (`runs/top_power_grid.rst`). The same layer
+Most of the IR drop comes from the partitions' supply straps
+(`runs/top_power_grid.rst`). The center channel's capacity
+(`doc/design_review.rst`, row S3) still sends nets round the lane block in
+the ECO stage's routes, which its later rounds route again. The same layer
 assignment at the top's own global route met setup there by 35.3 ps, but
 its detailed route stalled, and routed in two shorter calls it lost 204 ps
 of setup in the ECO stage's first round, so it was not taken. What fails
@@ -52,11 +55,11 @@ report, a review or a failing test.
 | specification, plan, design review | written (`doc/`); row S3 of the design review is fixed only in part |
 | RTL of every level | frozen at 7735242 |
 | testbench | 12 runs, all pass; coverage 100% of lines and branches at every level |
-| mutants | lane 29 of 30 and 17 of 20, pairing partition 27 of 30 and 18 of 20, top 29 of 30 and 19 of 20 caught; the top's full runs of a558711, eadc235 and cd1601f pass their mutants item |
+| mutants | lane 29 of 30 and 17 of 20, pairing partition 27 of 30 and 18 of 20, top 29 of 30 and 19 of 20 caught; the top's full runs of a558711, eadc235, cd1601f and 15bd1bb pass their mutants item |
 | lane | rebuilt from a clean checkout and routed to GDS; its full `signoff run` gives SIGNOFF PASS: 27 checks pass, slack 36 of 36 items (setup +10.6 ps, hold +10.4 ps), DRC, LVS, routing, IR drop, power, equivalence, crossings, gate simulation, bench, coverage and mutants (`runs/top_clock_route.rst`) |
 | pairing partition | rebuilt from the frozen RTL and routed to GDS; its full `signoff run --record` gives SIGNOFF OPEN: 26 checks pass (slack 36 of 36 items, setup +39.3 ps, hold +12.4 ps, electrical, DRC, LVS, routing, IR drop, equivalence, gate simulation, mutants), and structure stays open on the 156 unread `chain_data` bits listed below |
-| top | route of a558711 (rebuilt from its floorplan, routed clean) after the ECO stage of cd1601f; full `signoff run --record` gives SIGNOFF OPEN: 26 checks pass (setup +20.6 ps, hold +9.8 ps at FF, clocks, drc, lvs, routing, grid, equivalence, crossings, gate simulation, bench, coverage, mutants), electrical (7 pins over 320 ps at SS), ir and levels open |
-| flat timing, IR drop across the levels | flat timing with the handed-off top passes: setup +20.6 ps at SS, hold +2.3 ps at FF, tap spread 10.4 ps, insertion delay 342.0 ps, register skew 64.9 ps; static drop across the levels 7.50% on VDD and 7.41% on VSS against 3% (`make check-ir`) |
+| top | route of a558711 (rebuilt from its floorplan, routed clean) after the ECO stage of 15bd1bb; full `signoff run --record` gives SIGNOFF OPEN: 27 checks pass (setup +20.0 ps, hold +9.8 ps at FF, electrical, clocks, drc, lvs, routing, grid, equivalence, crossings, gate simulation, bench, coverage, mutants), ir and levels open |
+| flat timing, IR drop across the levels | flat timing with the handed-off top passes: setup +20.0 ps at SS, hold +2.4 ps at FF, tap spread 10.5 ps, insertion delay 342.1 ps, register skew 65.0 ps; static drop across the levels 7.50% on VDD and 7.41% on VSS against 3% (`make check-ir`) |
 | scan shift, four-state reset simulation | both pass on the final netlists of every level, the top's handed-off netlist included (`make scan-shift`, `make reset-xprop XPROP_VIEWS="rtl netlist final"`), all twelve chains shifted |
 | hand-off views | written for both partitions (`make lane-views pairing-views`) and for the handed-off top (`make top-views`: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC) |
 
@@ -75,14 +78,16 @@ Known weaknesses:
 * The partitions' Liberty views carry no transition limit on their pins.
   The ECO stage sets the library's 320 ps on the design for its repair, as
   the sign-off constraints do. Its own route sends some of the nets that it
-  changes round the lane block, so its second and third rounds route again
-  every net whose wires reach more than 40 um (then 30 um) beyond its pins,
-  which took the pins over the limit from 236 to 7 at SS. The seven are on
-  broadcast settings nets whose routes stay long within that margin, and
-  the repair does not reach them, since its estimate follows the pins. The
-  same limit at the top's global route put 838 wire buffers into the center
-  channel, and that detailed route did not converge
-  (`runs/top_layer_assignment.rst`).
+  changes round the lane block, and the repair does not see such a wire,
+  since its estimate follows the pins. The second and third rounds route
+  again every net whose wires reach more than 40 um (then 30 um) beyond its
+  pins, which took the pins over the limit from 236 to 7 at SS, and the
+  fourth routes every net longer than 1.5 times its pin box plus 30 um with
+  no extra congestion rounds, which took them to none (worst 297.5 ps at
+  SS). Slew on the top is thus met by routing again, not by a repair that
+  sees the routed wires. The same limit at the top's global route put 838
+  wire buffers into the center channel, and that detailed route did not
+  converge (`runs/top_layer_assignment.rst`).
 * The global router derates M6 above a hardened block to 4 of its 9 tracks
   in each routing cell, measured with the router's congestion map on the
   placed top, and routes the chain buses in the channels.
@@ -103,7 +108,7 @@ Known weaknesses:
   is not repaired at the top's global route but only in its ECO stage.
 * A rebuild of the top from a clean checkout at another thread count can
   give a different route. The handed-off top's route ran at 10 threads, the
-  ECO stage's first round at 4 and its second and third rounds at 6.
+  ECO stage's first round at 4 and its other rounds at 6.
 
 The locked planned sizes of the sign-off configuration (40,000 cells for each
 partition and 22,000 for the top) are twice the specification's estimates
@@ -115,8 +120,8 @@ corrected in `doc/plan.rst`, Size.
 
 Routed figures of the partitions are from `runs/frozen_rebuild.rst` (flow
 scripts of commit 997c77f), from the flow's final report with extracted
-parasitics. The top's are from `runs/top_eco_detours.rst`: the
-handed-off top (route of a558711, ECO stage of cd1601f), from `signoff run
+parasitics. The top's are from `runs/top_eco_long.rst`: the
+handed-off top (route of a558711, ECO stage of 15bd1bb), from `signoff run
 --record` and the top's own report. Utilization, channels, SLVT share and
 hold buffers are from `make check-layout` with the handed-off top. Flat
 timing, tap spread, insertion delay and register skew are from `make
@@ -127,8 +132,8 @@ are from `signoff run --only bench,coverage,mutants` with the bench of commit
 
 | target | limit | measured | state |
 |---|---|---|---|
-| core clock, setup at SS | 938 ps | lane +17.1 ps, pairing +37.9 ps, top +20.6 ps (sign-off); flat +20.6 ps | met |
-| hold at SS and FF | 0 ps, 8 ps margin in a partition | lane +27.8 / +9.6 ps, pairing +38.0 / +12.4 ps; top +22.4 / +9.8 ps (sign-off); flat +22.4 / +2.3 ps | met |
+| core clock, setup at SS | 938 ps | lane +17.1 ps, pairing +37.9 ps, top +20.0 ps (sign-off); flat +20.0 ps | met |
+| hold at SS and FF | 0 ps, 8 ps margin in a partition | lane +27.8 / +9.6 ps, pairing +38.0 / +12.4 ps; top +22.1 / +9.8 ps (sign-off); flat +22.1 / +2.4 ps | met |
 | throughput | 32 cycles per pair | 32.0 (`workload` run, also over eight chain shapes) | met |
 | credit latency with a 7-cycle seeder | 5 cycles | at most 5 (`credit7` run asserts it) | met in simulation |
 | size | about 111,000 cells | 120,773 at synthesis with 4 comparators | planned size corrected to 121,000 (`doc/plan.rst`, Size) |
@@ -136,12 +141,12 @@ are from `signoff run --only bench,coverage,mutants` with the bench of commit
 | pairing utilization | 52% | 52.2% at the start with the width held for the top, 55.4% routed | met |
 | top channels | at most 12 um | west 11.66, center 10.96, south 10.80, between lanes 4.05, lanes to pairing 8.36 um | met |
 | SLVT share | at most 35% of cells | lane 5.4%, pairing 7.8%, top 3.5%, 5.8% of all 139,193 cells | met |
-| tap arrival spread | 20 ps | 10.4 ps at SS, 11.2 ps at FF (flat timing) | met |
-| insertion delay | 595 ps, 714 ps through the divider | 342.0 ps, 324.7 ps through the gate at SS (flat timing) | met |
-| register skew across the levels | 100 ps | `clk` 64.9 ps at SS, `axi_clk` 36.4 ps at FF (flat timing) | met |
+| tap arrival spread | 20 ps | 10.5 ps at SS, 11.3 ps at FF (flat timing) | met |
+| insertion delay | 595 ps, 714 ps through the divider | 342.1 ps, 324.7 ps through the gate at SS (flat timing) | met |
+| register skew across the levels | 100 ps | `clk` 65.0 ps at SS, `axi_clk` 36.4 ps at FF (flat timing) | met |
 | hold buffers | under 10% of cell area | lane 6.63%, pairing 7.09%, top 4.64% of each level's cell area | met |
 | static IR drop | 3% per rail (1.0% partition, 2.0% top) | lane 0.42% / 0.41%, pairing 0.28% / 0.30% (their `ir` checks); top 7.08% on VDD and 7.00% on VSS; 7.50% and 7.41% across the levels (`make check-ir`) | open |
-| flat timing with extracted parasitics | every target above | setup +20.6 ps at SS, +147.4 ps at FF; hold +22.4 ps at SS, +2.3 ps at FF; across partition boundaries at SS setup +61.1 ps distributor to lane, +260.2 ps lane to pairing, +234.0 ps pairing to lane; 7 pins over 320 ps at SS in sign-off, IR drop as above | met but for slew and IR drop |
+| flat timing with extracted parasitics | every target above | setup +20.0 ps at SS, +147.3 ps at FF; hold +22.1 ps at SS, +2.4 ps at FF; across partition boundaries at SS setup +91.8 ps distributor to lane, +282.7 ps lane to pairing, +233.7 ps pairing to lane; no pin over 320 ps in sign-off (worst 297.5 ps at SS), IR drop as above | met but for IR drop |
 
 ## Layout of the repository
 
@@ -180,7 +185,7 @@ the stages behind changed content.
 | `make lane-place`, `make pairing-place`, `make top-place` | one level through global and detailed placement |
 | `make lane-final`, `make pairing-final` | a partition through clock tree, routing, fill and GDS |
 | `make lane-views`, `make pairing-views` | a partition's hand-off views (GDS, LEF, Liberty for each corner, netlist, SPEF, SDC) |
-| `make top-cts`, `make top-route`, `make top-final`, `make top-eco`, `make top-views` | the top through its H-tree, the clock routed first and then the rest, GDS, the ECO stage on the routed database (sub-tree pads, slew and hold) and views |
+| `make top-cts`, `make top-route`, `make top-final`, `make top-eco`, `make top-views` | the top through its H-tree, the clock routed first and then the rest, GDS, the ECO stage on the routed database (sub-tree pads, slew and hold, detoured and long nets routed again) and views |
 | `make check-floorplan LEVEL=scp_lane` | the floorplan and scan check on a placed level |
 | `make checks` | flat timing and the targets that the sign-off command does not measure (`doc/signoff.rst`) |
 | `make scan-shift`, `make reset-xprop` | the scan shift simulation and the four-state reset simulation |
