@@ -2,6 +2,16 @@ FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 6
 LEVEL ?= scp_lane
 
+# Each level runs at the thread count of its handed-off result, since a route
+# repeats exactly only at the same count. NUM_CORES given on the command line
+# applies to every level instead.
+cores_scp_lane = 4
+cores_scp_pairing = 5
+cores_scp_top = 10
+cores_scp_top_eco = 6
+cores_scp_top_eco_repair = 4
+cores = $(if $(filter command line,$(origin NUM_CORES)),$(NUM_CORES),$(or $(cores_$(1)),$(NUM_CORES)))
+
 BUILD_DIR ?= $(CURDIR)/build/flow
 
 # A fresh checkout dates every file anew: each source file gets back the date
@@ -23,7 +33,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	LOG_DIR=$(BUILD_DIR)/$(1)/logs \
 	REPORTS_DIR=$(BUILD_DIR)/$(1)/reports \
 	OBJECTS_DIR=$(BUILD_DIR)/$(1)/objects \
-	NUM_CORES=$(NUM_CORES) \
+	NUM_CORES=$(call cores,$(1)) \
 	FLOW_BUILD_DIR=$(BUILD_DIR) \
 	DONT_USE_CELLS='$(DONT_USE_CELLS)'
 

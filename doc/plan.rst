@@ -640,3 +640,7 @@ supply pins, attached at the middle of each of its M5 straps. A lane's
 that point and the nearest via stack drops most of the figure: 2.4 um of
 strap add about 30 mV. The partition's current enters its straps along their
 whole length, so the figure is pessimistic, and it is reported as measured.
+The sign-off command also adds the locked 3 and 6 mW to each memory's own
+Liberty power, about 3.0 mW at the workload, so a lane's figure counts its
+memories at 6.0 mW each (36.0 of its 46.9 mW) and the pairing partition's at
+9.1 mW, 162 mW in all against the 84 mW assumed above.

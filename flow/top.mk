@@ -35,7 +35,7 @@ top-eco: top-final
 	for extension in odb sdc spef; do \
 	  cp $(BUILD_DIR)/scp_top/results/6_final.$$extension $(eco_results)/6_0_routed.$$extension; \
 	done
-	$(call run_script,scp_top_eco,flow/scripts/top_eco_repair.tcl)
+	$(call run_script,scp_top_eco,flow/scripts/top_eco_repair.tcl) NUM_CORES=$(call cores,scp_top_eco_repair)
 	cp $(eco_results)/6_1_fill.odb $(eco_results)/6_1_repaired.odb
 	cp $(eco_results)/6_1_fill.sdc $(eco_results)/6_1_repaired.sdc
 	cp $(eco_results)/6_eco_repair.spef $(eco_results)/6_1_repaired.spef

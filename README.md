@@ -106,15 +106,26 @@ Known weaknesses:
 * The global router's estimate of nets that already have wires is far too
   fast (the H-tree's taps at 80 ps against 120 ps extracted at SS), so hold
   is not repaired at the top's global route but only in its ECO stage.
-* A rebuild of the top from a clean checkout at another thread count can
-  give a different route. The handed-off top's route ran at 10 threads, the
-  ECO stage's first round at 4 and its other rounds at 6.
+* A route repeats exactly only at the same thread count. The Makefile runs
+  each level at the count of its handed-off result (lane 4, pairing
+  partition 5, top 10, the ECO stage's first round 4 and its other rounds 6),
+  unless `NUM_CORES` is given on the command line. A rebuild from a clean
+  checkout at these counts has not been run, so it is not known to give the
+  handed-off layouts.
 
 The locked planned sizes of the sign-off configuration (40,000 cells for each
 partition and 22,000 for the top) are twice the specification's estimates
 (20,000 for a lane, 20,000 for the pairing partition and 11,000 for the top's
 own logic). Sizes here are compared with the specification's estimates,
-corrected in `doc/plan.rst`, Size.
+corrected in `doc/plan.rst`, Size. The locked macro power of the sign-off
+configuration (3 mW for each `fakeram7_128x64`, 6 mW for each
+`fakeram_256x128`) is added by the sign-off command to each macro's own
+Liberty power (3.0 mW at the workload), so each macro counts at 6.0 mW and
+9.1 mW, against the specification's estimates of 3 mW and 6 mW. A lane's
+power figure is then 46.9 mW, of which 36.0 mW is its six macros. Scaled to
+the specification's estimates (an estimate, not run), a lane would draw
+28.9 mW and the top's static drop would fall by roughly a third, still over
+2%.
 
 ## Targets
 
