@@ -209,9 +209,9 @@ reference model's tests, `signoff run --only lock,design,bench,coverage,mutants`
 at every level, the lane's flow through placement, synthesis of the other
 levels, `signoff run --early` at every level and the floorplan and scan check.
 
-A CI run on a clean checkout of commit 41d1e95, with four threads for each
-check on a machine busy with a sign-off run, passed all twelve steps in
-about 45 minutes. Later commits change only documents and records.
+A CI run on a clean checkout of commit 6a58986, with ten threads for each
+check beside a flow run of four threads, passed all twelve steps in about
+14 minutes. Later commits change only documents and records.
 The early check of the top runs on its synthesized netlist without the
 partitions' timing views, so paths into and out of the partitions are not
 judged there.
