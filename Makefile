@@ -26,7 +26,10 @@ endif
 # command line only
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
 
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's own Makefile has no rule for some files that a step writes
+# beside its database (2_1_floorplan.sdc), so it runs one step at a time even
+# under make -j.
+orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	WORK_HOME=$(BUILD_DIR)/$(1) \
 	RESULTS_DIR=$(BUILD_DIR)/$(1)/results \
