@@ -38,9 +38,11 @@ top_rebuild,2026-12-25,cc44bd2,scp_top,eco_repair,16.0,0.0,-23.0,,0,,,,ECO stage
 top_layer_assignment,2026-12-25,a558711,scp_top,global_route,-44.2,-113.7,-8.8,0,,,,,probe: resistance-aware layer assignment of 30% critical nets before repair (stock -231.3 ps); 1390 pins over 320 ps against 1571
 top_layer_assignment,2026-12-25,a558711,scp_top,detailed_route,34.1,0.0,-11.8,0,4950,,,,trial: the option and the 320 ps limit at global route (1460 wire buffers); detailed route stopped after five iterations; not taken
 top_layer_assignment,2026-12-25,a558711,scp_top,detailed_route,35.3,0.0,-11.8,0,96,,,,trial: the option alone at global route; detailed route stalled in its fifth iteration at 8 and 10 threads and with another seed; not taken
-top_layer_assignment,2026-12-25,eadc235,scp_top,eco_repair,19.0,0.0,3.5,,0,1848.5,11827,,ECO stage of eadc235 on the route of a558711: setup and hold pass in sign-off; clock slew passes; 236 pins over 320 ps; flat setup +19.0 ps and hold +2.3 ps; register skew 64.4 ps; full run SIGNOFF OPEN (26 pass; electrical, ir, levels open); handed off
+top_layer_assignment,2026-12-25,eadc235,scp_top,eco_repair,19.0,0.0,3.5,,0,1848.5,11827,,"ECO stage of eadc235 on the route of a558711: setup and hold pass in sign-off; clock slew passes; 236 pins over 320 ps; flat setup +19.0 ps and hold +2.3 ps; register skew 64.4 ps; full run SIGNOFF OPEN (26 pass; electrical, ir, levels open); handed off"
 top_layer_assignment,2026-12-25,4798eec,scp_top,eco_repair,-203.9,-978.8,-7.5,,0,,,,trial outside the flow: the resistance-aware global route detailed-routed in two calls ended after iteration 4 (126 violations) and the ECO stage's first round (8 threads); setup lost on lane status to s_axi_rdata with stacked hold buffers; not taken
-top_eco_detours,2026-12-25,4798eec,scp_top,eco_detours,19.9,0.0,10.1,,0,,,,ECO rounds on the hand-off of eadc235: second round (222 detoured nets routed again; 6 wire and 36 hold buffers; 6 threads) then a third at 40 um (21 nets); sign-off electrical 9 pins over 320 ps at SS, worst 486 ps (run stopped before drc); not taken
-top_eco_detours,2026-12-25,cd1601f,scp_top,eco_detours,20.6,0.0,9.8,,0,1851.7,11869,,ECO stage in three rounds on the route of a558711 (third round at 30 um, 65 nets): sign-off 7 pins over 320 ps at SS (236 before); flat setup +20.6 ps and hold +2.3 ps; full run SIGNOFF OPEN (26 pass; electrical, ir, levels open); handed off
+top_eco_detours,2026-12-25,4798eec,scp_top,eco_detours,19.9,0.0,10.1,,0,,,,"ECO rounds on the hand-off of eadc235: second round (222 detoured nets routed again; 6 wire and 36 hold buffers; 6 threads) then a third at 40 um (21 nets); sign-off electrical 9 pins over 320 ps at SS, worst 486 ps (run stopped before drc); not taken"
+top_eco_detours,2026-12-25,cd1601f,scp_top,eco_detours,20.6,0.0,9.8,,0,1851.7,11869,,"ECO stage in three rounds on the route of a558711 (third round at 30 um, 65 nets): sign-off 7 pins over 320 ps at SS (236 before); flat setup +20.6 ps and hold +2.3 ps; full run SIGNOFF OPEN (26 pass; electrical, ir, levels open); handed off"
 top_eco_long,2026-12-25,cd1601f,scp_top,eco_long,20.2,0.0,9.9,,0,,,,trial outside the flow: fourth round at twice the pin box plus 30 um (7 nets routed again) on the third round of cd1601f; the round's session left 1 pin over 320 ps (wire5018/A 325 ps); not taken
 top_eco_long,2026-12-25,15bd1bb,scp_top,eco_long,20.0,0.0,9.8,,0,1851.7,11869,,ECO stage in four rounds on the route of a558711 (fourth round: 29 nets longer than 1.5 times their pin box plus 30 um routed again with no extra congestion rounds): sign-off no pin over 320 ps (7 before); flat setup +20.0 ps and hold +2.4 ps; full run SIGNOFF OPEN (27 pass; ir and levels open); handed off
+repeat_builds,2026-12-25,9e87d27,scp_lane,6_final,,,,,,,,,rebuilt from a clean checkout at 4 threads (make -j2 lane-final pairing-final): every stage's database equal to the handed-off one; GDS equal but for its dates
+repeat_builds,2026-12-25,9e87d27,scp_pairing,6_final,,,,,,,,,rebuilt from a clean checkout at 5 threads beside the lane: every stage's database equal to the handed-off one; GDS equal but for its dates

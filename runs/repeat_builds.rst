@@ -1,0 +1,74 @@
+Repeated builds at the handed-off thread counts
+===============================================
+
+A route repeats exactly only at the thread count that made it, so the
+Makefile now runs each level at the count of its handed-off result (commit
+6a58986). This record rebuilds the partitions from a clean checkout in an
+empty build folder, and the top's ECO stage from the handed-off route, and
+compares the results with the handed-off ones.
+
+Partitions
+----------
+
+``make -j2 lane-final pairing-final`` on a clean checkout of 8c0e6c6 with
+the Makefile of 9e87d27, in an empty build folder. The first attempt, with
+the Makefile of 8c0e6c6, stopped at the lane's floorplan:
+
+.. code-block:: text
+
+   make[1]: *** No rule to make target '.../scp_lane/results/2_1_floorplan.sdc',
+     needed by '.../scp_lane/results/2_floorplan.sdc'.  Stop.
+
+The flow's own Makefile writes that file beside the floorplan's database and
+has no rule for it, so under ``make -j`` it ran the two out of order. Each
+flow call now runs with ``-j1`` (commit 9e87d27), and the two partitions ran
+side by side, the lane at 4 threads and the pairing partition at 5, in
+36 minutes.
+
+Every stage's database has the SHA-1 of the handed-off one, as the flow's
+own log prints it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Lane
+     - Pairing partition
+   * - ``3_3_place_gp``
+     - a05ebf19fd2bd6e57bdd
+     - efb5d9e829fa3f95bec4
+   * - ``4_1_cts``
+     - d158e6885549d93aff63
+     - ac7103361bf3f1a62f71
+   * - ``5_1_grt``
+     - 1be37634d2b96b2490bb
+     - 1208aabed81045288edd
+   * - ``5_2_route``
+     - e613e21f528f97376f23
+     - dea04bb3ed1eb320e7f1
+   * - ``6_1_fill``
+     - a0a409899e1367f6749c
+     - e2bdaff5f54128ca3671
+
+The final database, netlist and DEF of both partitions are equal byte for
+byte to the handed-off ones. Their GDS files differ in 1,256 and 1,074
+bytes, and are equal when the dates of the library and of each structure
+are left out (compared record by record with a short script of this run,
+not kept). The partitions' views and sign-off runs were not repeated.
+
+Top ECO stage
+-------------
+
+``make top-eco -o top-final`` on a clean checkout of 6a58986, in a build
+folder whose top route is the handed-off one (route of a558711). The first
+round ran at 4 threads, as the handed-off first round did (with the scripts
+of eadc235, before its steps moved into ``top_eco.tcl``):
+
+.. code-block:: text
+
+   [INFO FLW-0980] repaired slow: setup WNS -7.7 ps, TNS -7.7 ps; hold WNS 16.5 ps, TNS 0.0 ps
+   [INFO FLW-0980] repaired fast: setup WNS 137.5 ps, TNS 0.0 ps; hold WNS 3.5 ps, TNS 0.0 ps
+
+Its database (``6_1_repaired.odb``, SHA-1 72df952109c9efdde99a) and
+constraints are equal byte for byte to the handed-off first round's, and
+its log gives the same figures and routing passes line for line.

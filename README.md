@@ -109,9 +109,11 @@ Known weaknesses:
 * A route repeats exactly only at the same thread count. The Makefile runs
   each level at the count of its handed-off result (lane 4, pairing
   partition 5, top 10, the ECO stage's first round 4 and its other rounds 6),
-  unless `NUM_CORES` is given on the command line. A rebuild from a clean
-  checkout at these counts has not been run, so it is not known to give the
-  handed-off layouts.
+  unless `NUM_CORES` is given on the command line. Rebuilt so from a clean
+  checkout, both partitions gave the handed-off databases byte for byte, and
+  so did the ECO stage's first round from the handed-off route
+  (`runs/repeat_builds.rst`). The top's own route has not been repeated, and
+  no complete `make signoff` from a clean checkout has been run in one go.
 
 The locked planned sizes of the sign-off configuration (40,000 cells for each
 partition and 22,000 for the top) are twice the specification's estimates
