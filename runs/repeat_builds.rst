@@ -72,3 +72,11 @@ of eadc235, before its steps moved into ``top_eco.tcl``):
 Its database (``6_1_repaired.odb``, SHA-1 72df952109c9efdde99a) and
 constraints are equal byte for byte to the handed-off first round's, and
 its log gives the same figures and routing passes line for line.
+
+The second and third rounds (6 threads each) then gave the handed-off
+``6_2_slew.odb`` (8453f29c6dab9e061af4) and ``6_3_detours.odb``
+(9879fbea364e7aed7d10) byte for byte, with the same constraints, and
+parasitics that differ only in the SPEF's date line.
+The fourth round's detailed route went through the same violation counts in
+its first nine iterations (1,570 to 25) and was then stopped, so that work
+could land; its database and the stage's final report were not compared.

@@ -39,7 +39,8 @@ levels passes (setup +20.0 ps at SS, hold +2.4 ps at FF), as do tap
 spread, insertion delay and register skew (65.0 ps).
 
 Most of the IR drop comes from the partitions' supply straps
-(`runs/top_power_grid.rst`). The center channel's capacity
+(`runs/top_power_grid.rst`), and the sign-off configuration counts each
+memory at more than the specification's estimate (below). The center channel's capacity
 (`doc/design_review.rst`, row S3) still sends nets round the lane block in
 the ECO stage's routes, which its later rounds route again. The same layer
 assignment at the top's own global route met setup there by 35.3 ps, but
@@ -111,8 +112,8 @@ Known weaknesses:
   partition 5, top 10, the ECO stage's first round 4 and its other rounds 6),
   unless `NUM_CORES` is given on the command line. Rebuilt so from a clean
   checkout, both partitions gave the handed-off databases byte for byte, and
-  so did the ECO stage's first round from the handed-off route
-  (`runs/repeat_builds.rst`). The top's own route has not been repeated, and
+  so did the ECO stage's first three rounds from the handed-off route; the
+  fourth was stopped partway (`runs/repeat_builds.rst`). The top's own route has not been repeated, and
   no complete `make signoff` from a clean checkout has been run in one go.
 
 The locked planned sizes of the sign-off configuration (40,000 cells for each
@@ -211,9 +212,9 @@ reference model's tests, `signoff run --only lock,design,bench,coverage,mutants`
 at every level, the lane's flow through placement, synthesis of the other
 levels, `signoff run --early` at every level and the floorplan and scan check.
 
-A CI run on a clean checkout of commit 6a58986, with ten threads for each
-check beside a flow run of four threads, passed all twelve steps in about
-14 minutes. Later commits change only documents and records.
+A CI run on a clean checkout of commit 83e3d5d, with eight threads for each
+check beside a flow run of six threads, passed all twelve steps in about
+23 minutes. Later commits change only documents and records.
 The early check of the top runs on its synthesized netlist without the
 partitions' timing views, so paths into and out of the partitions are not
 judged there.
