@@ -109,18 +109,25 @@ clean-lane clean-pairing clean-top: clean-%:
 
 # every level from a clean checkout to its hand-off views, then the sign-off
 # command at every level and the project's own checks; every step runs even
-# when an earlier one fails
-SIGNOFF_LEVELS := scp_lane scp_pairing scp_top
+# when an earlier one fails. The partitions' sign-off runs go beside the top's
+# flow, at fewer jobs, since the top waits only for their views.
+PARTITION_SIGNOFF_JOBS ?= 4
+TOP_SIGNOFF_JOBS ?= 10
 
 .PHONY: signoff
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory lane-views pairing-views || status=1; \
+	( partition_status=0; \
+	  for level in scp_lane scp_pairing; do \
+	    signoff run signoff/$$level.toml -j $(PARTITION_SIGNOFF_JOBS) > build/signoff_$$level.log 2>&1 || partition_status=1; \
+	    tail -n 1 build/signoff_$$level.log; \
+	  done; \
+	  exit $$partition_status ) & partitions=$$!; \
 	$(MAKE) --no-print-directory top-views || status=1; \
-	for level in $(SIGNOFF_LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(NUM_CORES) > build/signoff_$$level.log 2>&1 || status=1; \
-	  tail -n 1 build/signoff_$$level.log; \
-	done; \
+	wait $$partitions || status=1; \
+	signoff run signoff/scp_top.toml -j $(TOP_SIGNOFF_JOBS) > build/signoff_scp_top.log 2>&1 || status=1; \
+	tail -n 1 build/signoff_scp_top.log; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory reset-xprop XPROP_VIEWS="rtl netlist final" || status=1; \
