@@ -60,11 +60,21 @@ pairing-floorplan: pairing-synth lane-floorplan
 top-floorplan: top-synth lane-abstract pairing-abstract
 	$(call orfs,scp_top) floorplan
 
+# A script step that follows a flow step leaves a stamp file, so that a later
+# target runs it again only when the flow step's database is newer. Each
+# level's targets are phony, and the top's reach back into the partitions'.
+results = $(BUILD_DIR)/scp_$(1)/results
+stamp = $(MAKE) --no-print-directory $(call results,$(1))/$(2).done
+
 .PHONY: lane-place pairing-place top-place
 lane-place pairing-place top-place: %-place: %-floorplan
 	$(call orfs,scp_$*) place
+	$(call stamp,$*,placed_reports)
+
+$(BUILD_DIR)/scp_%/results/placed_reports.done: $(BUILD_DIR)/scp_%/results/3_place.odb
 	$(call run_script,scp_$*,flow/scripts/report_placed.tcl)
 	$(call run_script,scp_$*,flow/scripts/save_placed_image.tcl) OR_ARGS=-gui
+	touch $@
 
 .PHONY: lane-cts pairing-cts
 lane-cts pairing-cts: %-cts: %-place
@@ -72,9 +82,14 @@ lane-cts pairing-cts: %-cts: %-place
 
 .PHONY: lane-route pairing-route
 lane-route pairing-route: %-route: %-cts
-	$(call orfs,scp_$*) $(BUILD_DIR)/scp_$*/results/5_2_route.odb
-	$(call run_script,scp_$*,flow/scripts/route_hold.tcl)
+	$(call orfs,scp_$*) $(call results,$*)/5_2_route.odb
+	$(call stamp,$*,route_hold)
 	$(call orfs,scp_$*) route
+
+# route_hold.tcl can write the routed database again
+$(BUILD_DIR)/scp_%/results/route_hold.done: $(BUILD_DIR)/scp_%/results/5_2_route.odb
+	$(call run_script,scp_$*,flow/scripts/route_hold.tcl)
+	touch $@
 
 .PHONY: lane-final pairing-final
 lane-final pairing-final: %-final: %-route
@@ -83,9 +98,13 @@ lane-final pairing-final: %-final: %-route
 # hand-off views from the routed block, one session for each corner
 .PHONY: lane-views pairing-views lane-abstract pairing-abstract
 lane-views pairing-views: %-views: %-final
+	$(call stamp,$*,views)
+
+$(BUILD_DIR)/scp_%/results/views.done: $(BUILD_DIR)/scp_%/results/6_final.odb
 	$(call run_script,scp_$*,flow/scripts/write_views.tcl,_slow) CORNERS=slow
 	$(call run_script,scp_$*,flow/scripts/write_views.tcl,_fast) CORNERS=fast
 	$(call run_script,scp_$*,flow/scripts/write_views.tcl,_typical) CORNERS=typical
+	touch $@
 
 lane-abstract pairing-abstract: %-abstract: %-views
 
