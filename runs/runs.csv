@@ -46,3 +46,10 @@ top_eco_long,2026-12-25,cd1601f,scp_top,eco_long,20.2,0.0,9.9,,0,,,,trial outsid
 top_eco_long,2026-12-25,15bd1bb,scp_top,eco_long,20.0,0.0,9.8,,0,1851.7,11869,,ECO stage in four rounds on the route of a558711 (fourth round: 29 nets longer than 1.5 times their pin box plus 30 um routed again with no extra congestion rounds): sign-off no pin over 320 ps (7 before); flat setup +20.0 ps and hold +2.4 ps; full run SIGNOFF OPEN (27 pass; ir and levels open); handed off
 repeat_builds,2026-12-25,9e87d27,scp_lane,6_final,,,,,,,,,rebuilt from a clean checkout at 4 threads (make -j2 lane-final pairing-final): every stage's database equal to the handed-off one; GDS equal but for its dates
 repeat_builds,2026-12-25,9e87d27,scp_pairing,6_final,,,,,,,,,rebuilt from a clean checkout at 5 threads beside the lane: every stage's database equal to the handed-off one; GDS equal but for its dates
+repeat_builds,2026-12-26,60a7536,scp_lane,signoff,10.6,0.0,10.4,0,0,3207.0,,57.5,complete make signoff from a clean checkout: databases equal to the handed-off ones byte for byte; full signoff run SIGNOFF PASS (28 checks)
+repeat_builds,2026-12-26,60a7536,scp_pairing,signoff,39.3,0.0,12.4,0,0,4283.3,,55.9,complete make signoff from a clean checkout: databases equal to the handed-off ones byte for byte; full signoff run SIGNOFF OPEN (27 checks; structure open)
+repeat_builds,2026-12-26,60a7536,scp_top,6_final,-25.4,-25.4,-6.4,0,0,,,,complete make signoff from a clean checkout: route with the same DEF netlist SDC and parasitics as the route of a558711; databases differ in about 1000 bytes not in the DEF
+repeat_builds,2026-12-26,60a7536,scp_top,eco_repair,-7.7,-7.7,3.5,0,0,,,,complete make signoff from a clean checkout: ECO first round with the same figures DEF netlist and parasitics as the handed-off first round
+wide_straps,2026-12-26,3d02b77,scp_lane,signoff,22.4,0.0,16.5,0,0,3220.0,,57.6,third grid on a branch from 60a7536 (not landed; its two script changes are in the record): 0.408 um M5 straps; full signoff run SIGNOFF PASS (28 checks); own drop 0.33%
+wide_straps,2026-12-26,3d02b77,scp_pairing,signoff,-26.2,-81.4,16.8,0,0,4308.2,,56.1,third grid: 0.408 um M5 straps; full signoff run SIGNOFF FAIL on slack (6 chain-bus inputs miss setup at SS) and its record; own drop 0.28%; cause not traced
+wide_straps,2026-12-26,3d02b77,scp_top,6_final,-263.3,-516.7,-19.7,0,0,,,,third grid before the ECO stage: M8 pairs centred on each partition; signoff ir at the route 1.83% VDD and 2.44% VSS (7.08% and 7.00% handed off); not handed off
