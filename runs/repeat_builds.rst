@@ -80,3 +80,71 @@ parasitics that differ only in the SPEF's date line.
 The fourth round's detailed route went through the same violation counts in
 its first nine iterations (1,570 to 25) and was then stopped, so that work
 could land; its database and the stage's final report were not compared.
+
+Complete build
+--------------
+
+``make -j2 signoff`` on a clean checkout of 60a7536, in an empty build
+folder, with no thread count on the command line. It started at 00:05 (UTC)
+and reached the steps below. Files were compared with SHA-1 sums. The top's
+DEF and netlist were written from each database by ``write_def`` and
+``write_verilog`` and compared byte for byte, and its parasitics without
+their date line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Finished
+     - Result
+   * - both partitions to their views, side by side
+     - 00:48
+     - every database, netlist, DEF and view (LEF, Liberty at each corner)
+       equal to the handed-off one byte for byte; GDS not compared
+   * - lane ``signoff run`` (4 jobs, beside the top's flow)
+     - 02:01
+     - SIGNOFF PASS, 28 checks pass
+   * - pairing partition ``signoff run`` (4 jobs)
+     - 03:18
+     - SIGNOFF OPEN, 27 checks pass, structure open on its pending row
+   * - top to its route (10 threads)
+     - 02:00
+     - final DEF, netlist, SDC and parasitics equal to the route of a558711
+       (the parasitics but for their date line); the databases differ in
+       about 1,000 bytes from the global route on, none of them in the DEF
+   * - ECO stage, first round (4 threads)
+     - 03:48
+     - same figures line for line (setup -7.7 ps at SS before the second
+       round, hold +3.5 ps at FF); DEF, netlist, constraints and parasitics
+       equal to the handed-off first round's
+   * - ECO stage, second round (6 threads)
+     - 04:33
+     - same figures (setup +20.8 ps at SS, hold +10.1 ps at FF); DEF,
+       netlist, constraints and parasitics equal to the handed-off second
+       round's
+   * - ECO stage, third round (6 threads)
+     - 04:53
+     - same figures (setup +20.6 ps at SS, hold +9.9 ps at FF); DEF,
+       netlist, constraints and parasitics equal to the handed-off third
+       round's
+
+The fourth round, the top's final report, GDS and views, the top's sign-off
+run and the project's scripts had not finished at 05:00, when this record
+was written; the run goes on in its build folder.
+
+The top's databases differ from the handed-off ones from its global route
+on, in about 1,000 bytes of the 28 MB database, while every DEF, netlist,
+SDC and SPEF written from them is equal, and so is every figure in the logs.
+The difference lies in data that the DEF does not carry; it was not traced
+further.
+
+With the Makefile of 60a7536, ``make top-views`` reached back into the
+partitions' phony targets and ran their placement reports, ``route_hold.tcl``
+and views a second time (00:49 to 00:51), while the lane's sign-off run had
+just started beside it. That pass changed no content, because
+``route_hold.tcl`` found no endpoint to repair and the views came out the
+same, but it could have: on the wide-strap branch (``runs/wide_straps.rst``)
+the second pass routed the pairing partition again. Commit d290850 gives
+each of those script steps a stamp file, so that it runs only when its flow
+step's database is newer; rebuilt so over a copy of the lane's results, the
+first ``make lane-views`` ran each step once and the second ran none.

@@ -40,7 +40,12 @@ spread, insertion delay and register skew (65.0 ps).
 
 Most of the IR drop comes from the partitions' supply straps
 (`runs/top_power_grid.rst`), and the sign-off configuration counts each
-memory at more than the specification's estimate (below). The center channel's capacity
+memory at more than the specification's estimate (below). A third grid,
+with 0.408 um partition straps and the top's M8 straps in pairs centred on
+each partition's middle, drops 1.83% on VDD and 2.44% on VSS at the top's
+route (2.16% and 2.77% across the levels, against 3%). It is not handed
+off: its top has not been through the ECO stage, and its pairing partition
+misses setup by 26.2 ps on six chain-bus inputs (`runs/wide_straps.rst`). The center channel's capacity
 (`doc/design_review.rst`, row S3) still sends nets round the lane block in
 the ECO stage's routes, which its later rounds route again. The same layer
 assignment at the top's own global route met setup there by 35.3 ps, but
@@ -113,8 +118,14 @@ Known weaknesses:
   unless `NUM_CORES` is given on the command line. Rebuilt so from a clean
   checkout, both partitions gave the handed-off databases byte for byte, and
   so did the ECO stage's first three rounds from the handed-off route; the
-  fourth was stopped partway (`runs/repeat_builds.rst`). The top's own route has not been repeated, and
-  no complete `make signoff` from a clean checkout has been run in one go.
+  fourth was stopped partway (`runs/repeat_builds.rst`). A complete `make
+  signoff` from a clean checkout of 60a7536 then gave both partitions byte
+  for byte, their sign-off verdicts (lane SIGNOFF PASS, pairing partition
+  SIGNOFF OPEN on structure), and the top's route and the ECO stage's first
+  three rounds with the same DEF, netlist, constraints and parasitics as
+  the handed-off ones. The top's databases differ in about 1,000 bytes that
+  the DEF does not carry. The fourth round, the top's sign-off run and the
+  project's scripts had not finished when these figures were written.
 
 The locked planned sizes of the sign-off configuration (40,000 cells for each
 partition and 22,000 for the top) are twice the specification's estimates
@@ -159,7 +170,7 @@ are from `signoff run --only bench,coverage,mutants` with the bench of commit
 | insertion delay | 595 ps, 714 ps through the divider | 342.1 ps, 324.7 ps through the gate at SS (flat timing) | met |
 | register skew across the levels | 100 ps | `clk` 65.0 ps at SS, `axi_clk` 36.4 ps at FF (flat timing) | met |
 | hold buffers | under 10% of cell area | lane 6.63%, pairing 7.09%, top 4.64% of each level's cell area | met |
-| static IR drop | 3% per rail (1.0% partition, 2.0% top) | lane 0.42% / 0.41%, pairing 0.28% / 0.30% (their `ir` checks); top 7.08% on VDD and 7.00% on VSS; 7.50% and 7.41% across the levels (`make check-ir`) | open |
+| static IR drop | 3% per rail (1.0% partition, 2.0% top) | lane 0.42% / 0.41%, pairing 0.28% / 0.30% (their `ir` checks); top 7.08% on VDD and 7.00% on VSS; 7.50% and 7.41% across the levels (`make check-ir`); third grid, not handed off: lane 0.33%, top 1.83% / 2.44% at its route (`runs/wide_straps.rst`) | open |
 | flat timing with extracted parasitics | every target above | setup +20.0 ps at SS, +147.3 ps at FF; hold +22.1 ps at SS, +2.4 ps at FF; across partition boundaries at SS setup +91.8 ps distributor to lane, +282.7 ps lane to pairing, +233.7 ps pairing to lane; no pin over 320 ps in sign-off (worst 297.5 ps at SS), IR drop as above | met but for IR drop |
 
 ## Layout of the repository
@@ -191,7 +202,10 @@ Verilog, KLayout and Python 3.11. Sign-off is the installed `signoff` command
 runs its stages in order, and every target makes what it needs first. Each
 source file is dated by the build that first saw its present content
 (`scripts/restamp.py`), so a fresh checkout over a kept `build/` redoes only
-the stages behind changed content.
+the stages behind changed content. A script step that follows a flow step
+(placement reports, the partitions' hold pass after routing, their views)
+leaves a stamp file in the level's results and runs again only when that
+step's database is newer.
 
 | command | result |
 |---|---|
@@ -203,7 +217,7 @@ the stages behind changed content.
 | `make check-floorplan LEVEL=scp_lane` | the floorplan and scan check on a placed level |
 | `make checks` | flat timing and the targets that the sign-off command does not measure (`doc/signoff.rst`) |
 | `make scan-shift`, `make reset-xprop` | the scan shift simulation and the four-state reset simulation |
-| `make signoff` | every level from a clean checkout to its views, `signoff run` at every level, and the scripts above |
+| `make signoff` | every level from a clean checkout to its views, `signoff run` at every level (the partitions' beside the top's flow), and the scripts above |
 
 ## Tests
 
@@ -212,9 +226,9 @@ reference model's tests, `signoff run --only lock,design,bench,coverage,mutants`
 at every level, the lane's flow through placement, synthesis of the other
 levels, `signoff run --early` at every level and the floorplan and scan check.
 
-A CI run on a clean checkout of commit 83e3d5d, with eight threads for each
-check beside a flow run of six threads, passed all twelve steps in about
-23 minutes. Later commits change only documents and records.
+A CI run on a clean checkout of commit d290850, with six threads for each
+check beside two flow runs, passed all twelve steps in about 30 minutes.
+Later commits change only documents and records.
 The early check of the top runs on its synthesized netlist without the
 partitions' timing views, so paths into and out of the partitions are not
 judged there.
