@@ -11,16 +11,21 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-# Both meshes take the widest strap that the rules allow (2 um). The M8
-# straps, one of each supply every 10 um, feed the partitions' 0.12 um M5
-# straps through via stacks, and one pair is centred on the center channel.
+# Both meshes take the widest strap that the rules allow (2 um). The drop
+# analysis draws each partition's current from the middle of its M5 straps,
+# so the M8 straps run in pairs of both supplies, 1 um apart (M8.S.8), and
+# one pair crosses the middle of each partition. The pairs repeat every tenth
+# of the distance between the lane rows' middles, which puts the pair at the
+# pairing partition's middle on the center channel.
 source $::env(FLOW_SCRIPTS)/top_geometry.tcl
 set geometry [top_geometry]
 set lane_height [ord::dbu_to_microns [[[ord::get_db] findMaster scp_lane] getHeight]]
-set channel_middle [expr {([lindex [dict get $geometry u_lane2] 1] + $lane_height + [lindex [dict get $geometry u_lane0] 1]) / 2}]
+set south_middle [expr {[lindex [dict get $geometry u_lane2] 1] + $lane_height / 2}]
+set north_middle [expr {[lindex [dict get $geometry u_lane0] 1] + $lane_height / 2}]
+set mesh_pitch [expr {($north_middle - $south_middle) / 10}]
 set core_bottom [lindex [dict get $geometry core] 1]
-set mesh_offset [expr {fmod($channel_middle - 3.5 - $core_bottom, 10.0)}]
-add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 3.0 -pitch 10.0 -offset $mesh_offset
+set mesh_offset [expr {fmod($south_middle - 1.5 - $core_bottom, $mesh_pitch)}]
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch $mesh_pitch -offset $mesh_offset
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 2.0 -pitch 20.0 -offset 3.8
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
