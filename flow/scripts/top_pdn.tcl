@@ -11,22 +11,26 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-# Both meshes take the widest strap that the rules allow (2 um). The drop
-# analysis draws each partition's current from the middle of its M5 straps,
-# so the M8 straps run in pairs of both supplies, 1 um apart (M8.S.8), and
-# one pair crosses the middle of each partition. The pairs repeat every tenth
-# of the distance between the lane rows' middles, which puts the pair at the
-# pairing partition's middle on the center channel.
+# The drop analysis draws each partition's current from the middle of its M5
+# straps, so a pair of M8 straps of both supplies is centred on the middle of
+# each lane row and of the pairing partition. The pairs repeat every
+# twentieth of the distance between the lane rows' middles (5.51 um), which
+# puts one on the pairing partition's middle too. Each strap takes 1.75 um,
+# the widest that leaves the 1.0 um that M8 needs between long straps
+# (M8.S.8) at that pitch.
+# M9 takes the widest strap that the rules allow (2 um), one of each supply
+# every 10 um, so that each bump's strap is joined to its neighbours every
+# 10 um.
 source $::env(FLOW_SCRIPTS)/top_geometry.tcl
 set geometry [top_geometry]
 set lane_height [ord::dbu_to_microns [[[ord::get_db] findMaster scp_lane] getHeight]]
 set south_middle [expr {[lindex [dict get $geometry u_lane2] 1] + $lane_height / 2}]
 set north_middle [expr {[lindex [dict get $geometry u_lane0] 1] + $lane_height / 2}]
-set mesh_pitch [expr {($north_middle - $south_middle) / 10}]
+set mesh_pitch [expr {($north_middle - $south_middle) / 20}]
 set core_bottom [lindex [dict get $geometry core] 1]
-set mesh_offset [expr {fmod($south_middle - 1.5 - $core_bottom, $mesh_pitch)}]
-add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch $mesh_pitch -offset $mesh_offset
-add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 2.0 -pitch 20.0 -offset 3.8
+set mesh_offset [expr {fmod($south_middle - 1.75 - 0.5 - $core_bottom, $mesh_pitch)}]
+add_pdn_stripe -grid core -layer M8 -width 1.75 -spacing 1.0 -pitch $mesh_pitch -offset $mesh_offset
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 2.0 -pitch 10.0 -offset 3.8
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 # Across a whole M8 strap the stacks' M6 pads came out 1.15 um high, over the
