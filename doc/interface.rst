@@ -60,7 +60,7 @@ Ports
      - out
      - 128
      - ``clk``
-     - pair record, rescue window or end-of-pair record
+     - pair record, pair extension, rescue window or end-of-pair record
    * - ``pair_ready``
      - in
      - 1
@@ -306,8 +306,8 @@ window limits are 16-bit unsigned numbers.
 
 The records of a pair are sent in this order:
 
-1. For each mate-0 chain in index order, a pair record with its partner, or a
-   rescue window if it has none.
+1. For each mate-0 chain in index order, a pair record with its partner and
+   then the pair extension, or a rescue window if it has none.
 2. For each mate-1 chain in index order that is no mate-0 chain's partner, a
    rescue window.
 3. One end-of-pair record.
@@ -316,7 +316,9 @@ A rescue window is the reference range in which the missing mate is expected,
 on the other strand. For a forward chain it runs from reference start plus
 *Wmin* to reference start plus *Wmax*. For a reverse chain it runs from
 reference end minus *Wmax* to reference end minus *Wmin*. Both limits are
-computed modulo 2\ :sup:`32`.
+computed modulo 2\ :sup:`32`. The record gives the window's start and its
+length, *Wmax* minus *Wmin* modulo 2\ :sup:`16`, so that it also has room for
+the chain's read extents.
 
 Pair output
 -----------
@@ -329,8 +331,9 @@ any order, because the lanes finish at different times, so the receiver matches
 records to pairs by the pair tag.
 
 Bits 127:126 of each record give its type: 0 for a pair record, 1 for a rescue
-window and 2 for an end-of-pair record. Type 3 is never sent. Unlisted bits are
-zero.
+window, 2 for an end-of-pair record and 3 for a pair extension. Every pair
+record is followed directly by its pair extension, which carries the read
+extents and hit counts of both chains. Unlisted bits are zero.
 
 .. list-table:: Pair record
    :header-rows: 1
@@ -356,6 +359,26 @@ zero.
    * - 23:8
      - sum of the two chain scores
 
+.. list-table:: Pair extension
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 125:118
+     - pair tag
+   * - 117:102
+     - mate-0 chain read start
+   * - 101:86
+     - mate-0 chain read end
+   * - 85:78
+     - mate-0 chain hits, 1 to 128
+   * - 77:62
+     - mate-1 chain read start
+   * - 61:46
+     - mate-1 chain read end
+   * - 45:38
+     - mate-1 chain hits, 1 to 128
+
 .. list-table:: Rescue window
    :header-rows: 1
 
@@ -371,10 +394,16 @@ zero.
      - chain strand
    * - 109:78
      - window start
-   * - 77:46
-     - window end
-   * - 45:31
+   * - 77:62
+     - window length
+   * - 61:47
      - chain score
+   * - 46:31
+     - chain read start
+   * - 30:15
+     - chain read end
+   * - 14:7
+     - chain hits, 1 to 128
 
 .. list-table:: End-of-pair record
    :header-rows: 1
@@ -561,4 +590,6 @@ At 32 hits per mate and up to 8 chains per mate, the block takes one pair every
 32 cycles from the hit port, which is the rate at which a seeder fills it at
 two hits per beat. Each lane needs under 128 cycles for such a pair, and the
 pairing partition needs *n* + *n* × ⌈*n* / *P*⌉ cycles of its mate-0 memory
-for *n* chains per mate with *P* comparators.
+for *n* chains per mate with *P* comparators. A pair with *n0* and *n1* chains gives at most
+2 *n0* + *n1* + 1 records on the pair output, 25 at 8 chains per mate, so the
+pair output keeps up while ``pair_ready`` stays high.

@@ -249,6 +249,14 @@ merge loops, and the pairing partition an output buffer of eight records and
 the mate-1 register bank. ASAP7 has no flip-flop with an enable, so every
 held register also costs a multiplexer.
 
+The pair extension record (``doc/interface.rst``), added after the RTL
+freeze, carries each chain's read start, read end and hit count to the pair
+output. The pairing partition then stores 119 bits of each chain instead of
+80 and holds an 80-bit extension beside each of its eight output entries. At
+the flow's synthesis of the commit that added it, the partition has 34,090
+cells and 4,500 um2 of cells beside its two memories (26,429 and 3,465 um2
+before), and the block about 128,400 cells.
+
 Partition budgets
 -----------------
 
@@ -321,10 +329,13 @@ Floorplan
 Each partition's core follows from its cell and macro area at its
 utilization, and the top's die from the partitions and the channels between
 them. The figures are those of the first placement (``runs/first_placement.rst``).
-Once the top was laid out, the pairing partition's width (63.936 um) and pins
-(``flow/scp_pairing/pins.tcl``) were held there, so that a rebuild of the
-partition fits the top's layout. The netlist of the frozen RTL then starts at
-52.09% utilization.
+Once the top was laid out, the pairing partition's width (63.936 um) and
+pins were held there, so that a rebuild of the partition fits the top's
+layout; the netlist of the frozen RTL started at 52.09% utilization. The pair
+extension took the partition to 61.0% at that width, so its width again
+follows from the starting utilization (74.682 um at 52%), its pins are placed
+in their windows on the west and east edges, and the top's die widens with
+it. The table gives the figures of the first placement.
 
 .. list-table::
    :header-rows: 1
@@ -601,18 +612,18 @@ shift at 10 ns.
 Power
 -----
 
-Each partition has M1 and M2 rails, M5 straps every 5.4 um, which are also
-its supply pins and reach the memories' M4 supply pins, and M3 straps halfway
-between them that join M5 through the rails. The top has rails and M5 straps
-in the channels, a mesh of vertical M9 straps, one of each supply every
-20 um, and horizontal M8 straps, one of each supply every 10 um, all 2.0 um
-wide (the widest that M8 and M9 allow), and via stacks from M8 down to the
-channels' M5 straps and the partitions' M5 pins. One pair of M8 straps runs
-along the middle of the center channel. A stack's M6 pad may be at most
+Each partition has M1 and M2 rails, M5 straps of 0.408 um every 5.4 um,
+which are also its supply pins and reach the memories' M4 supply pins, and
+M3 straps halfway between them that join M5 through the rails. The top has
+rails and M5 straps in the channels, a mesh of vertical M9 straps of 2.0 um,
+one of each supply every 10 um, and horizontal M8 straps of 1.75 um in pairs
+of both supplies every 5.51 um, and via stacks from M8 down to the channels'
+M5 straps and the partitions' M5 pins. One M8 pair is centred on the middle of
+each lane row and of the pairing partition. A stack's M6 pad may be at most
 0.64 um high, so a stack takes four rows of cuts in the channels and eight
-over the partitions, whose current it carries. The static IR-drop
-limit of 3% per rail is shared as 1.0% inside each partition and 2.0% in the
-top, because the drops of the levels add.
+over the partitions, whose current it carries. The static IR-drop limit of 3%
+per rail is shared as 1.0% inside each partition and 2.0% in the top, because
+the drops of the levels add.
 
 The mesh is fed from above by a bump array on the M9 straps. The bumps of
 each supply lie on a 40 um pitch in both directions: seven VDD bumps in each
@@ -627,19 +638,22 @@ The pitch follows from the drop budget. The memories take 84 mW (24 at 3 mW
 and two at 6 mW), and the logic of about 121,000 cells is estimated at a
 further 100 mW, so about 190 mW, or 3 W/mm2 over the die. Each bump then
 serves a 40 by 40 um square and carries about 8 mA. Seen from a bump, the
-straps of one supply form a sheet of about 4 ohm a square along M9 (0.4 ohm a
-square, 2.0 um in 20 um) and 2 ohm a square along M8 (2.0 um in 10 um), about
-1.3 ohm a square together. A source of 8 um radius that feeds a square of
-40 um drops I R / (2 pi) ln(20 / 8), about 1.6 mV or 0.2% of 0.7 V. A 60 um
+straps of one supply form a sheet of about 2 ohm a square along M9 (0.4 ohm a
+square, 2.0 um in 10 um) and 1.3 ohm a square along M8 (1.75 um in 5.51 um),
+about 0.8 ohm a square together. A source of 8 um radius that feeds a square of
+40 um drops I R / (2 pi) ln(20 / 8), about 0.9 mV or 0.13% of 0.7 V. A 60 um
 pitch would carry 2.25 times the current per bump over a longer path.
 
 The drop analysis of the top takes each partition as one load on each of its
 supply pins, attached at the middle of each of its M5 straps. A lane's
-47 mW (its own power figure) then enters its 19 straps of 0.12 um
-(3.9 ohm a um) at one point each, about 3.5 mA a strap, and the strap between
-that point and the nearest via stack drops most of the figure: 2.4 um of
-strap add about 30 mV. The partition's current enters its straps along their
-whole length, so the figure is pessimistic, and it is reported as measured.
+47 mW (its own power figure) then enters its 19 straps at one point each,
+about 3.5 mA a strap, and the strap between that point and the nearest via
+stack carries all of it. At 0.12 um (3.9 ohm a um), 2.4 um of strap added
+about 30 mV, so the straps take 0.408 um (about 1.1 ohm a um), the widest
+width under the M5 limit of 0.48 um in the grid tool's steps, and the M8 pairs
+cross each partition at its middle, where the current enters. The partition's
+current enters its straps along their whole length, so the figure is
+pessimistic, and it is reported as measured.
 The sign-off command also adds the locked 3 and 6 mW to each memory's own
 Liberty power, about 3.0 mW at the workload, so a lane's figure counts its
 memories at 6.0 mW each (36.0 of its 46.9 mW) and the pairing partition's at

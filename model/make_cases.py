@@ -147,17 +147,46 @@ def directed(rng):
              [rev(1000 * k + 500) for k in range(130)]))
     add(Case("full score", [fwd(1000, 0, 255) for _ in range(128)],
              [rev(1100, 0, 255) for _ in range(128)], Settings(insert_max=2000)))
+
+    add(Case("eight chains share one partner", [fwd(1000 + 40 * k, 3 * k, 20 + k) for k in range(8)],
+             [rev(90000), rev(1400, 0, 30), rev(1450, 5, 60), rev(200000)]))
+    add(Case("extension read extents",
+             [fwd(0x30000 + 0xA5A5 + k, 0xA5A5 + k, 0x20 + k) for k in range(3)]
+             + [fwd(0x50000 + 0x5A5A, 0x5A5A, 0x1E)],
+             [rev(0x30400 + 0x0F0F, 0x0F0F, 0x11), rev(0x30400 + 0xFFF0, 0xFFF0, 0x1F),
+              rev(0x30400 + 0xFFFF, 0xFFFF, 0x01)],
+             Settings(gap=0xFFFF, insert_min=0, insert_max=0xFFFF)))
+    add(Case("hits 127 and 85", [fwd(3000 + k, k) for k in range(85)] + [fwd(9000)],
+             [rev(3400 + 2 * k, k) for k in range(127)], Settings(gap=2)))
+    add(Case("hits 42 and 128", [fwd(5000 + k, 200 + k, 16) for k in range(42)],
+             [rev(5500 + k, 300 + k, 18) for k in range(128)]))
+    add(Case("rescue of 128 hits", [Hit(0x20000 + k, 0xFF80 + k, 0xC0 + k % 64, 1) for k in range(128)], [],
+             Settings(insert_min=0x1234, insert_max=0x0FED)))
+    add(Case("window length wraps", [fwd(70000, 0x8001, 25)], [rev(800000, 0x7FFE, 30)],
+             Settings(insert_min=0xFF00, insert_max=0x0100)))
+    add(Case("window length at maximum", [rev(70000, 0x3C3C, 25), fwd(10, 0xC3C3, 13)], [rev(500000, 1, 1)],
+             Settings(insert_min=0, insert_max=0xFFFF)))
     return cases
 
 
 def random_hits(rng, count, anchors, spread):
     hits = []
     for _ in range(count):
-        strand, base = rng.choice(anchors)
-        offset = rng.randrange(0, 151)
+        strand, base, low = rng.choice(anchors)
+        offset = low + rng.randrange(0, 151)
         diagonal = base + rng.randrange(0, spread)
         hits.append(Hit((diagonal + offset) & m.MASK32, offset, rng.randrange(12, 33), strand))
     return hits
+
+
+def read_low(rng):
+    # least read offset of a chain, near the top of the 16 bits at times so that the read end wraps
+    choice = rng.randrange(4)
+    if choice == 0:
+        return 0
+    if choice == 1:
+        return 0xFFFF - 150 - rng.randrange(40)
+    return rng.randrange(0, 0xFFFF - 150)
 
 
 def random_cases(rng, count):
@@ -167,8 +196,8 @@ def random_cases(rng, count):
                             insert_min=rng.randrange(0, 400), insert_max=rng.randrange(300, 1500),
                             orientation=rng.randrange(16))
         chains = rng.randrange(1, 10)
-        anchors0 = [(rng.randrange(2), rng.randrange(0, 2**32)) for _ in range(chains)]
-        anchors1 = [(1 - s, (a + rng.randrange(-200, 1200)) & m.MASK32) for s, a in anchors0]
+        anchors0 = [(rng.randrange(2), rng.randrange(0, 2**32), read_low(rng)) for _ in range(chains)]
+        anchors1 = [(1 - s, (a + rng.randrange(-200, 1200)) & m.MASK32, read_low(rng)) for s, a, _ in anchors0]
         hits0 = random_hits(rng, rng.randrange(0, 49), anchors0, 60)
         hits1 = random_hits(rng, rng.randrange(0, 49), anchors1, 60)
         cases.append(Case(f"random {n}", hits0, hits1, settings,

@@ -9,6 +9,7 @@ MAX_CHAINS = 64
 TYPE_PAIR = 0
 TYPE_RESCUE = 1
 TYPE_END = 2
+TYPE_EXTENSION = 3
 
 CREDITS = 12
 BLOCK_LATENCY = 5
@@ -131,6 +132,10 @@ def rescue_window(chain, settings):
     return start & MASK32, end & MASK32
 
 
+def window_length(settings):
+    return (settings.insert_max - settings.insert_min) & MASK16
+
+
 def pair_record(tag, i, j, first, second):
     return (TYPE_PAIR << 126) | (tag << 118) | (i << 112) | (j << 106) \
         | (first.strand << 105) | (second.strand << 104) \
@@ -139,10 +144,17 @@ def pair_record(tag, i, j, first, second):
         | (((first.score + second.score) & MASK16) << 8)
 
 
+def extension_record(tag, first, second):
+    return (TYPE_EXTENSION << 126) | (tag << 118) \
+        | (first.read_start << 102) | (first.read_end << 86) | (first.hits << 78) \
+        | (second.read_start << 62) | (second.read_end << 46) | (second.hits << 38)
+
+
 def rescue_record(tag, mate, index, chain, settings):
-    start, end = rescue_window(chain, settings)
+    start, _ = rescue_window(chain, settings)
     return (TYPE_RESCUE << 126) | (tag << 118) | (mate << 117) | (index << 111) \
-        | (chain.strand << 110) | (start << 78) | (end << 46) | (chain.score << 31)
+        | (chain.strand << 110) | (start << 78) | (window_length(settings) << 62) \
+        | (chain.score << 47) | (chain.read_start << 31) | (chain.read_end << 15) | (chain.hits << 7)
 
 
 def end_record(tag, mate0, mate1, pairs):
@@ -164,6 +176,7 @@ def pair_records(tag, hits0, hits1, settings=Settings()):
             records.append(rescue_record(tag, 0, i, first, settings))
         else:
             records.append(pair_record(tag, i, j, first, mate1.chains[j]))
+            records.append(extension_record(tag, first, mate1.chains[j]))
             partnered.add(j)
             pairs += 1
     for j, second in enumerate(mate1.chains):
@@ -189,7 +202,13 @@ def record_fields(record):
     elif kind == TYPE_RESCUE:
         fields.update(mate=(record >> 117) & 1, index=(record >> 111) & 0x3F,
                       strand=(record >> 110) & 1, start=(record >> 78) & MASK32,
-                      end=(record >> 46) & MASK32, score=(record >> 31) & 0x7FFF)
+                      length=(record >> 62) & MASK16, score=(record >> 47) & 0x7FFF,
+                      read_start=(record >> 31) & MASK16, read_end=(record >> 15) & MASK16,
+                      hits=(record >> 7) & 0xFF)
+    elif kind == TYPE_EXTENSION:
+        fields.update(read_start0=(record >> 102) & MASK16, read_end0=(record >> 86) & MASK16,
+                      hits0=(record >> 78) & 0xFF, read_start1=(record >> 62) & MASK16,
+                      read_end1=(record >> 46) & MASK16, hits1=(record >> 38) & 0xFF)
     elif kind == TYPE_END:
         fields.update(chains0=(record >> 111) & 0x7F, chains1=(record >> 104) & 0x7F,
                       pairs=(record >> 97) & 0x7F, many_hits0=(record >> 96) & 1,

@@ -1,3 +1,4 @@
+import random
 import unittest
 
 import scp_model as m
@@ -241,12 +242,73 @@ class Records(unittest.TestCase):
         self.assertEqual(word & 0xFF, 0)
 
     def test_rescue_record_layout(self):
-        chain = m.make_chain([rev(5000, 0, 20)])
+        chain = m.make_chain([rev(5000, 7, 20), rev(5010, 9, 31)])
         word = m.rescue_record(0xFF, 1, 63, chain, Settings())
         f = m.record_fields(word)
-        self.assertEqual(f, dict(type=1, tag=0xFF, mate=1, index=63, strand=1,
-                                 start=4020, end=4920, score=20))
-        self.assertEqual(word & (2**31 - 1), 0)
+        self.assertEqual(f, dict(type=1, tag=0xFF, mate=1, index=63, strand=1, start=4041,
+                                 length=900, score=51, read_start=7, read_end=40, hits=2))
+        self.assertEqual(word & 0x7F, 0)
+
+    def test_rescue_record_bits(self):
+        chain = m.Chain(strand=0, ref_start=0x89ABCDEF, ref_end=0x89ABCE00, read_start=0xA5C3,
+                        read_end=0x5A3C, score=0x7FFF, hits=128)
+        word = m.rescue_record(0x3C, 0, 21, chain, Settings(insert_min=0x0102, insert_max=0x8070))
+        expected = (1 << 126) | (0x3C << 118) | (0 << 117) | (21 << 111) | (0 << 110) \
+            | (0x89ABCEF1 << 78) | (0x7F6E << 62) | (0x7FFF << 47) | (0xA5C3 << 31) \
+            | (0x5A3C << 15) | (0x80 << 7)
+        self.assertEqual(word, expected)
+
+    def test_rescue_window_length_wraps(self):
+        chain = m.make_chain([fwd(1000)])
+        for low, high, length in ((500, 400, 0xFF9C), (0, 0xFFFF, 0xFFFF), (300, 300, 0),
+                                  (0xFFFF, 0, 1), (100, 1000, 900)):
+            f = m.record_fields(m.rescue_record(1, 0, 0, chain, Settings(insert_min=low, insert_max=high)))
+            self.assertEqual(f["length"], length, (low, high))
+            self.assertEqual(f["start"], 1000 + low)
+
+    def test_rescue_length_matches_window(self):
+        for strand in (0, 1):
+            chain = m.make_chain([Hit(0x10, 0, 20, strand)])
+            settings = Settings(insert_min=100, insert_max=1000)
+            start, end = m.rescue_window(chain, settings)
+            f = m.record_fields(m.rescue_record(1, 0, 0, chain, settings))
+            self.assertEqual((f["start"] + f["length"]) & m.MASK32, end)
+
+    def test_rescue_hits_128_and_read_end_wrap(self):
+        hits = [Hit(0x20000 + k, 0xFF80 + k, 0x20, 1) for k in range(128)]
+        records = m.pair_records(6, hits, [])
+        f = m.record_fields(records[0])
+        self.assertEqual((f["type"], f["hits"], f["read_start"], f["read_end"]), (1, 128, 0xFF80, 0x1F))
+        self.assertEqual(f["score"], 128 * 0x20)
+
+    def test_extension_record_layout(self):
+        a = m.Chain(strand=0, ref_start=0, ref_end=0, read_start=0x1234, read_end=0xFEDC, score=1, hits=1)
+        b = m.Chain(strand=1, ref_start=0, ref_end=0, read_start=0xA55A, read_end=0x0F0F, score=1, hits=128)
+        word = m.extension_record(0x81, a, b)
+        self.assertEqual(m.record_fields(word), dict(type=3, tag=0x81, read_start0=0x1234, read_end0=0xFEDC,
+                                                     hits0=1, read_start1=0xA55A, read_end1=0x0F0F, hits1=128))
+        expected = (3 << 126) | (0x81 << 118) | (0x1234 << 102) | (0xFEDC << 86) | (1 << 78) \
+            | (0xA55A << 62) | (0x0F0F << 46) | (0x80 << 38)
+        self.assertEqual(word, expected)
+        self.assertEqual(word & (2**38 - 1), 0)
+
+    def test_extension_follows_pair_record(self):
+        hits0 = [fwd(1000, 12, 20), fwd(1008, 15, 25)]
+        hits1 = [rev(1300, 40, 30)]
+        records = m.pair_records(0x33, hits0, hits1)
+        fields = [m.record_fields(r) for r in records]
+        self.assertEqual([f["type"] for f in fields], [m.TYPE_PAIR, m.TYPE_EXTENSION, m.TYPE_END])
+        self.assertEqual(fields[1], dict(type=3, tag=0x33, read_start0=12, read_end0=40, hits0=2,
+                                         read_start1=40, read_end1=70, hits1=1))
+        self.assertEqual(fields[2]["pairs"], 1)
+
+    def test_extension_hits_128_and_read_end_wrap(self):
+        hits0 = [Hit(0x10000, 0xFFF0, 0x20, 0), Hit(0x10008, 0xFFF8, 0x10, 0)]
+        hits1 = [Hit(0x10200 + k, 0x100 + k, 0x14, 1) for k in range(128)]
+        records = m.pair_records(2, hits0, hits1)
+        f = m.record_fields(records[1])
+        self.assertEqual(f, dict(type=3, tag=2, read_start0=0xFFF0, read_end0=0x10, hits0=2,
+                                 read_start1=0x100, read_end1=0x100 + 127 + 0x14, hits1=128))
 
     def test_order_of_records(self):
         hits0 = [fwd(1000), rev(90000), fwd(50000)]
@@ -256,19 +318,86 @@ class Records(unittest.TestCase):
         # mate 0 chains in walk order: fwd 1000, fwd 50000, rev 90000
         self.assertEqual(kinds[0]["type"], m.TYPE_PAIR)
         self.assertEqual((kinds[0]["index0"], kinds[0]["index1"]), (0, 1))
-        self.assertEqual((kinds[1]["type"], kinds[1]["mate"], kinds[1]["index"]), (1, 0, 1))
-        self.assertEqual((kinds[2]["type"], kinds[2]["mate"], kinds[2]["index"]), (1, 0, 2))
-        self.assertEqual((kinds[3]["type"], kinds[3]["mate"], kinds[3]["index"]), (1, 1, 0))
-        self.assertEqual(kinds[4], dict(type=2, tag=9, chains0=3, chains1=2, pairs=1,
+        self.assertEqual((kinds[1]["type"], kinds[1]["tag"]), (m.TYPE_EXTENSION, 9))
+        self.assertEqual((kinds[2]["type"], kinds[2]["mate"], kinds[2]["index"]), (1, 0, 1))
+        self.assertEqual((kinds[3]["type"], kinds[3]["mate"], kinds[3]["index"]), (1, 0, 2))
+        self.assertEqual((kinds[4]["type"], kinds[4]["mate"], kinds[4]["index"]), (1, 1, 0))
+        self.assertEqual(kinds[5], dict(type=2, tag=9, chains0=3, chains1=2, pairs=1,
                                         many_hits0=0, many_hits1=0, many_chains0=0, many_chains1=0))
-        self.assertEqual(len(records), 5)
+        self.assertEqual(len(records), 6)
 
     def test_shared_partner_sent_once(self):
         hits0 = [fwd(1000), fwd(1100 + 100)]
         hits1 = [rev(1300)]
         records = m.pair_records(1, hits0, hits1, Settings(gap=16))
         kinds = [m.record_fields(r)["type"] for r in records]
-        self.assertEqual(kinds, [m.TYPE_PAIR, m.TYPE_PAIR, m.TYPE_END])
+        self.assertEqual(kinds, [m.TYPE_PAIR, m.TYPE_EXTENSION, m.TYPE_PAIR, m.TYPE_EXTENSION, m.TYPE_END])
+        self.assertEqual(m.record_fields(records[-1])["pairs"], 2)
+
+    def test_record_count_with_one_shared_partner(self):
+        # every mate-0 chain pairs with mate-1 chain 1, which leaves the other mate-1 chains to rescue
+        hits0 = [fwd(1000 + 40 * k, 3 * k, 20 + k) for k in range(8)]
+        hits1 = [rev(90000), rev(1400, 0, 30), rev(1450, 5, 60), rev(200000)]
+        records = m.pair_records(5, hits0, hits1, Settings(gap=16))
+        fields = [m.record_fields(r) for r in records]
+        pairs = [f for f in fields if f["type"] == m.TYPE_PAIR]
+        self.assertEqual(len(pairs), 8)
+        self.assertEqual({f["index1"] for f in pairs}, {1})
+        self.assertEqual(len(records), 2 * 8 + 4)
+        self.assertLessEqual(len(records), 2 * 8 + 4 + 1)
+        self.assertEqual([f["type"] for f in fields[:16]], [m.TYPE_PAIR, m.TYPE_EXTENSION] * 8)
+        self.assertEqual([(f["mate"], f["index"]) for f in fields[16:19]], [(1, 0), (1, 2), (1, 3)])
+        self.assertEqual(fields[-1]["pairs"], 8)
+
+    def test_record_count_bound(self):
+        # at most 2 n0 + n1 + 1 records, reached only without mate-0 chains
+        rng = random.Random(7)
+        self.assertEqual(len(m.pair_records(1, [], [rev(1000), rev(50000), fwd(90000)])), 4)
+        for _ in range(300):
+            anchors = [rng.randrange(0, 40000) for _ in range(rng.randrange(1, 6))]
+            hits0 = [Hit(rng.choice(anchors) + rng.randrange(0, 80), rng.randrange(0, 300),
+                         rng.randrange(12, 40), rng.randrange(2)) for _ in range(rng.randrange(0, 20))]
+            hits1 = [Hit(rng.choice(anchors) + rng.randrange(0, 900), rng.randrange(0, 300),
+                         rng.randrange(12, 40), rng.randrange(2)) for _ in range(rng.randrange(0, 20))]
+            settings = Settings(orientation=rng.randrange(16))
+            n0 = len(m.chain_mate(hits0, settings.gap).chains)
+            n1 = len(m.chain_mate(hits1, settings.gap).chains)
+            records = m.pair_records(1, hits0, hits1, settings)
+            self.assertLessEqual(len(records), 2 * n0 + n1 + 1)
+            if n0:
+                self.assertLessEqual(len(records), 2 * n0 + n1)
+
+    def test_every_pair_record_has_its_extension(self):
+        rng = random.Random(11)
+        for tag in range(200):
+            anchors = [(rng.randrange(2), rng.randrange(0, 2**32)) for _ in range(rng.randrange(1, 6))]
+            hits0 = []
+            hits1 = []
+            for _ in range(rng.randrange(0, 30)):
+                strand, base = rng.choice(anchors)
+                offset = rng.randrange(0, 0x10000)
+                hits0.append(Hit((base + offset) & m.MASK32, offset, rng.randrange(12, 33), strand))
+            for _ in range(rng.randrange(0, 30)):
+                strand, base = rng.choice(anchors)
+                offset = rng.randrange(0, 0x10000)
+                hits1.append(Hit((base + 400 + offset) & m.MASK32, offset, rng.randrange(12, 33), 1 - strand))
+            settings = Settings(gap=0xFFFF, insert_min=0, insert_max=0xFFFF, orientation=rng.randrange(16))
+            mate0 = m.chain_mate(hits0, settings.gap)
+            mate1 = m.chain_mate(hits1, settings.gap)
+            records = m.pair_records(tag, hits0, hits1, settings)
+            fields = [m.record_fields(r) for r in records]
+            for k, f in enumerate(fields):
+                self.assertEqual(f["tag"], tag)
+                if f["type"] == m.TYPE_PAIR:
+                    self.assertEqual(fields[k + 1]["type"], m.TYPE_EXTENSION)
+                    first = mate0.chains[f["index0"]]
+                    second = mate1.chains[f["index1"]]
+                    self.assertEqual(records[k + 1], m.extension_record(tag, first, second))
+                elif f["type"] == m.TYPE_EXTENSION:
+                    self.assertEqual(fields[k - 1]["type"], m.TYPE_PAIR)
+            pairs = sum(f["type"] == m.TYPE_PAIR for f in fields)
+            self.assertEqual(sum(f["type"] == m.TYPE_EXTENSION for f in fields), pairs)
+            self.assertEqual(fields[-1]["pairs"], pairs)
 
     def test_zero_hit_mates(self):
         self.assertEqual(m.pair_records(4, [], []), [2 << 126 | 4 << 118])
@@ -276,7 +405,8 @@ class Records(unittest.TestCase):
         self.assertEqual([m.record_fields(r)["type"] for r in records], [m.TYPE_RESCUE, m.TYPE_END])
         records = m.pair_records(4, [], [rev(1000)])
         f = m.record_fields(records[0])
-        self.assertEqual((f["mate"], f["index"], f["start"], f["end"]), (1, 0, 20, 920))
+        self.assertEqual((f["mate"], f["index"], f["start"], f["length"]), (1, 0, 20, 900))
+        self.assertEqual((f["read_start"], f["read_end"], f["hits"]), (0, 20, 1))
 
     def test_end_record_flags(self):
         hits0 = [fwd(1000 * k) for k in range(130)]

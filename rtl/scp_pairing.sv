@@ -21,8 +21,8 @@ module scp_pairing #(
   localparam int ENTRY_BITS = $clog2(PAIR_COMPARATORS);
   localparam int SIZE_BITS = $clog2(PAIR_COMPARATORS + 1);
 
-  // eight records keep up with the pair rate; a record in every cycle would need ten,
-  // the loop from an issue decision to the credit of its record
+  // eight entries keep up with the pair rate; an entry in every cycle would need ten,
+  // the loop from an issue decision to the credit of its entry
   localparam int RECORD_BUFFER = 8;
 
   assign scan_out = 2'b00;
@@ -45,10 +45,10 @@ module scp_pairing #(
   logic [7:0]       mate1_read_address;
   logic             mate0_write;
   logic [7:0]       mate0_write_address;
-  logic [79:0]      mate0_write_data;
+  logic [118:0]     mate0_write_data;
   logic             mate1_write;
   logic [7:0]       mate1_write_address;
-  logic [79:0]      mate1_write_data;
+  logic [118:0]     mate1_write_data;
 
   logic [3:0]       slot_take;
   logic [3:0]       slot_release;
@@ -97,7 +97,7 @@ module scp_pairing #(
     .enable(mate0_read | mate0_write),
     .write(mate0_write),
     .address(mate0_read ? mate0_read_address : mate0_write_address),
-    .write_data({48'd0, mate0_write_data}),
+    .write_data({9'd0, mate0_write_data}),
     .read_data(mate0_read_data)
   );
 
@@ -106,7 +106,7 @@ module scp_pairing #(
     .enable(mate1_read | mate1_write),
     .write(mate1_write),
     .address(mate1_read ? mate1_read_address : mate1_write_address),
-    .write_data({48'd0, mate1_write_data}),
+    .write_data({9'd0, mate1_write_data}),
     .read_data(mate1_read_data)
   );
 
@@ -173,23 +173,32 @@ module scp_pairing #(
   logic        current_strand;
   logic [31:0] current_start;
   logic [15:0] current_insert;
+  logic [15:0] current_read_start;
+  logic [15:0] current_read_end;
+  logic [6:0]  current_hits;
   logic        previous_strand;
   logic [31:0] previous_start;
   logic [14:0] previous_score;
   logic [15:0] previous_insert;
+  logic [15:0] previous_read_start;
+  logic [15:0] previous_read_end;
+  logic [6:0]  previous_hits;
   logic        primary_strand;
   logic [31:0] primary_start;
   logic [14:0] primary_score;
+  logic [15:0] primary_read_start;
+  logic [15:0] primary_read_end;
+  logic [6:0]  primary_hits;
   logic [31:0] window_base;
   logic [31:0] window_start_step;
-  logic [31:0] window_end_step;
+  logic [15:0] window_length;
 
   scp_pairing_compare #(
     .COMPARATORS(PAIR_COMPARATORS)
   ) u_compare (
     .clk(clk),
-    .mate0_read_data(mate0_read_data[79:0]),
-    .mate1_read_data(mate1_read_data[79:0]),
+    .mate0_read_data(mate0_read_data[118:0]),
+    .mate1_read_data(mate1_read_data[118:0]),
     .stage_operation(stage_operation),
     .stage_slot(stage_slot),
     .stage_half(stage_half),
@@ -210,20 +219,30 @@ module scp_pairing #(
     .current_strand(current_strand),
     .current_start(current_start),
     .current_insert(current_insert),
+    .current_read_start(current_read_start),
+    .current_read_end(current_read_end),
+    .current_hits(current_hits),
     .previous_strand(previous_strand),
     .previous_start(previous_start),
     .previous_score(previous_score),
     .previous_insert(previous_insert),
+    .previous_read_start(previous_read_start),
+    .previous_read_end(previous_read_end),
+    .previous_hits(previous_hits),
     .primary_strand(primary_strand),
     .primary_start(primary_start),
     .primary_score(primary_score),
+    .primary_read_start(primary_read_start),
+    .primary_read_end(primary_read_end),
+    .primary_hits(primary_hits),
     .window_base(window_base),
     .window_start_step(window_start_step),
-    .window_end_step(window_end_step)
+    .window_length(window_length)
   );
 
   // records
   logic [127:0] record_data;
+  logic [79:0]  extension_data;
 
   scp_pairing_record u_record (
     .operation(stage_operation[6]),
@@ -243,19 +262,29 @@ module scp_pairing #(
     .current_strand(current_strand),
     .current_start(current_start),
     .current_insert(current_insert),
+    .current_read_start(current_read_start),
+    .current_read_end(current_read_end),
+    .current_hits(current_hits),
     .previous_strand(previous_strand),
     .previous_start(previous_start),
     .previous_score(previous_score),
     .previous_insert(previous_insert),
+    .previous_read_start(previous_read_start),
+    .previous_read_end(previous_read_end),
+    .previous_hits(previous_hits),
     .primary_strand(primary_strand),
     .primary_start(primary_start),
     .primary_score(primary_score),
+    .primary_read_start(primary_read_start),
+    .primary_read_end(primary_read_end),
+    .primary_hits(primary_hits),
     .window_base(window_base),
     .window_start_step(window_start_step),
-    .window_end_step(window_end_step),
+    .window_length(window_length),
     .partner_valid(partner_valid),
     .partner_index(partner_index),
-    .record_data(record_data)
+    .record_data(record_data),
+    .extension_data(extension_data)
   );
 
   // output buffer
@@ -267,6 +296,7 @@ module scp_pairing #(
     .capture(stage_valid[6]),
     .write(record_write),
     .write_data(record_data),
+    .extension_data(extension_data),
     .pair_valid(pair_valid),
     .pair_data(pair_data),
     .pair_ready(pair_ready),

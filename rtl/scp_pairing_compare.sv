@@ -5,8 +5,8 @@ module scp_pairing_compare #(
 ) (
   input  logic                       clk,
 
-  input  logic [79:0]                mate0_read_data,
-  input  logic [79:0]                mate1_read_data,
+  input  logic [118:0]               mate0_read_data,
+  input  logic [118:0]               mate1_read_data,
 
   input  logic [6:0][1:0]            stage_operation,
   input  logic [6:0][1:0]            stage_slot,
@@ -31,40 +31,61 @@ module scp_pairing_compare #(
   output logic                       current_strand,
   output logic [31:0]                current_start,
   output logic [15:0]                current_insert,
+  output logic [15:0]                current_read_start,
+  output logic [15:0]                current_read_end,
+  output logic [6:0]                 current_hits,
   output logic                       previous_strand,
   output logic [31:0]                previous_start,
   output logic [14:0]                previous_score,
   output logic [15:0]                previous_insert,
+  output logic [15:0]                previous_read_start,
+  output logic [15:0]                previous_read_end,
+  output logic [6:0]                 previous_hits,
   output logic                       primary_strand,
   output logic [31:0]                primary_start,
   output logic [14:0]                primary_score,
+  output logic [15:0]                primary_read_start,
+  output logic [15:0]                primary_read_end,
+  output logic [6:0]                 primary_hits,
   output logic [31:0]                window_base,
   output logic [31:0]                window_start_step,
-  output logic [31:0]                window_end_step
+  output logic [15:0]                window_length
 );
 
   localparam logic [1:0] RESCUE = 2'd1;
 
-  // memory word: score, reference end, reference start, strand
-  function automatic logic word_strand(input logic [79:0] word);
+  // memory word: hits minus one, read end, read start, score, reference end, reference start, strand
+  function automatic logic word_strand(input logic [118:0] word);
     return word[0];
   endfunction
 
-  function automatic logic [31:0] word_start(input logic [79:0] word);
+  function automatic logic [31:0] word_start(input logic [118:0] word);
     return word[32:1];
   endfunction
 
-  function automatic logic [31:0] word_end(input logic [79:0] word);
+  function automatic logic [31:0] word_end(input logic [118:0] word);
     return word[64:33];
   endfunction
 
-  function automatic logic [14:0] word_score(input logic [79:0] word);
+  function automatic logic [14:0] word_score(input logic [118:0] word);
     return word[79:65];
   endfunction
 
+  function automatic logic [15:0] word_read_start(input logic [118:0] word);
+    return word[95:80];
+  endfunction
+
+  function automatic logic [15:0] word_read_end(input logic [118:0] word);
+    return word[111:96];
+  endfunction
+
+  function automatic logic [6:0] word_hits(input logic [118:0] word);
+    return word[118:112];
+  endfunction
+
   // read data capture
-  logic [79:0] mate0_word;
-  logic [79:0] mate1_word;
+  logic [118:0] mate0_word;
+  logic [118:0] mate1_word;
 
   always_ff @(posedge clk) begin
     mate0_word <= mate0_read_data;
@@ -76,6 +97,9 @@ module scp_pairing_compare #(
   logic [1:0][COMPARATORS-1:0][31:0]  bank_start;
   logic [1:0][COMPARATORS-1:0][31:0]  bank_end;
   logic [1:0][COMPARATORS-1:0][14:0]  bank_score;
+  logic [1:0][COMPARATORS-1:0][15:0]  bank_read_start;
+  logic [1:0][COMPARATORS-1:0][15:0]  bank_read_end;
+  logic [1:0][COMPARATORS-1:0][6:0]   bank_hits;
   logic [1:0][COMPARATORS-1:0][COMPARATORS-1:0] beats;
 
   // beats[h][k][m], m < k: entry k has the higher score, so it wins over the lower index m
@@ -85,6 +109,9 @@ module scp_pairing_compare #(
       bank_start[load_half][load_entry] <= word_start(mate1_word);
       bank_end[load_half][load_entry] <= word_end(mate1_word);
       bank_score[load_half][load_entry] <= word_score(mate1_word);
+      bank_read_start[load_half][load_entry] <= word_read_start(mate1_word);
+      bank_read_end[load_half][load_entry] <= word_read_end(mate1_word);
+      bank_hits[load_half][load_entry] <= word_hits(mate1_word);
       for (int m = 0; m < COMPARATORS - 1; m++) begin
         if (m < int'(load_entry)) begin
           beats[load_half][load_entry][m] <= word_score(mate1_word) > bank_score[load_half][m];
@@ -139,12 +166,12 @@ module scp_pairing_compare #(
   end
 
   // chain fields along the pipeline; a rescue of mate 1 carries the mate-1 chain
-  logic [79:0] primary3;
-  logic [79:0] primary4;
-  logic [79:0] primary5;
-  logic [79:0] previous3;
-  logic [79:0] previous4;
-  logic [79:0] previous5;
+  logic [118:0] primary3;
+  logic [118:0] primary4;
+  logic [118:0] primary5;
+  logic [118:0] previous3;
+  logic [118:0] previous4;
+  logic [118:0] previous5;
   logic [15:0] previous_insert5;
 
   always_ff @(posedge clk) begin
@@ -188,6 +215,9 @@ module scp_pairing_compare #(
   logic [31:0]                 winner_start;
   logic [31:0]                 winner_end;
   logic [15:0]                 winner_insert;
+  logic [15:0]                 winner_read_start;
+  logic [15:0]                 winner_read_end;
+  logic [6:0]                  winner_hits;
   logic                        rescue_strand;
   logic [15:0]                 insert_min5;
   logic [15:0]                 insert_max5;
@@ -232,6 +262,9 @@ module scp_pairing_compare #(
     winner_start = '0;
     winner_end = '0;
     winner_insert = '0;
+    winner_read_start = '0;
+    winner_read_end = '0;
+    winner_hits = '0;
     for (int k = 0; k < COMPARATORS; k++) begin
       winner_entry = winner_entry | (select[k] ? ENTRY_BITS'(k) : '0);
       winner_insert = winner_insert | (select[k] ? insert5[k] : '0);
@@ -239,6 +272,9 @@ module scp_pairing_compare #(
       winner_strand = winner_strand | select[k] & bank_strand[stage_half[5]][k];
       winner_start = winner_start | (select[k] ? bank_start[stage_half[5]][k] : '0);
       winner_end = winner_end | (select[k] ? bank_end[stage_half[5]][k] : '0);
+      winner_read_start = winner_read_start | (select[k] ? bank_read_start[stage_half[5]][k] : '0);
+      winner_read_end = winner_read_end | (select[k] ? bank_read_end[stage_half[5]][k] : '0);
+      winner_hits = winner_hits | (select[k] ? bank_hits[stage_half[5]][k] : '0);
     end
   end
 
@@ -251,13 +287,22 @@ module scp_pairing_compare #(
     current_strand <= winner_strand;
     current_start <= winner_start;
     current_insert <= winner_insert;
+    current_read_start <= winner_read_start;
+    current_read_end <= winner_read_end;
+    current_hits <= winner_hits;
     previous_strand <= word_strand(previous5);
     previous_start <= word_start(previous5);
     previous_score <= word_score(previous5);
     previous_insert <= previous_insert5;
+    previous_read_start <= word_read_start(previous5);
+    previous_read_end <= word_read_end(previous5);
+    previous_hits <= word_hits(previous5);
     primary_strand <= rescue_strand;
     primary_start <= bank_rescue ? winner_start : word_start(primary5);
     primary_score <= bank_rescue ? winner_score : word_score(primary5);
+    primary_read_start <= bank_rescue ? winner_read_start : word_read_start(primary5);
+    primary_read_end <= bank_rescue ? winner_read_end : word_read_end(primary5);
+    primary_hits <= bank_rescue ? winner_hits : word_hits(primary5);
   end
 
   // rescue window on the other strand: from the start of a forward chain, back from the end of a reverse one
@@ -276,12 +321,11 @@ module scp_pairing_compare #(
     if (rescue_strand) begin
       window_base <= bank_rescue ? winner_end : word_end(primary5);
       window_start_step <= -32'(insert_max5);
-      window_end_step <= -32'(insert_min5);
     end else begin
       window_base <= bank_rescue ? winner_start : word_start(primary5);
       window_start_step <= 32'(insert_min5);
-      window_end_step <= 32'(insert_max5);
     end
+    window_length <= insert_max5 - insert_min5;
   end
 
 endmodule

@@ -11,10 +11,10 @@ module scp_pairing_intake (
   input  logic             mate1_read,
   output logic             mate0_write,
   output logic [7:0]       mate0_write_address,
-  output logic [79:0]      mate0_write_data,
+  output logic [118:0]     mate0_write_data,
   output logic             mate1_write,
   output logic [7:0]       mate1_write_address,
-  output logic [79:0]      mate1_write_data,
+  output logic [118:0]     mate1_write_data,
 
   input  logic [3:0]       slot_take,
   input  logic [3:0]       slot_release,
@@ -41,8 +41,9 @@ module scp_pairing_intake (
     return grant;
   endfunction
 
-  function automatic logic [79:0] chain_word(input logic [127:0] data);
-    return {data[21:7], data[85:54], data[117:86], data[118]};
+  // memory word: hits minus one, read end, read start, score, reference end, reference start, strand
+  function automatic logic [118:0] chain_word(input logic [118:0] data);
+    return {data[6:0], data[37:22], data[53:38], data[21:7], data[85:54], data[117:86], data[118]};
   endfunction
 
   logic [3:0][1:0]         buffer_last;
@@ -88,11 +89,11 @@ module scp_pairing_intake (
     for (int k = 0; k < 4; k++) begin
       if (mate0_grant[k]) begin
         mate0_write_address = {2'(k), slot_count0[k][5:0]};
-        mate0_write_data = chain_word(entry_data[k]);
+        mate0_write_data = chain_word(entry_data[k][118:0]);
       end
       if (mate1_grant[k]) begin
         mate1_write_address = {2'(k), slot_count1[k][5:0]};
-        mate1_write_data = chain_word(entry_data[k]);
+        mate1_write_data = chain_word(entry_data[k][118:0]);
       end
     end
   end

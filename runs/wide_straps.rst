@@ -170,3 +170,43 @@ its pairing partition misses setup, so the hand-off keeps the 2.0 um mesh
 and its 7.08% and 7.00%. The two script
 changes above are the next grid of the top and both partitions, to be taken
 through the ECO stage and sign-off.
+
+Denser top mesh
+---------------
+
+The third grid's top misses the VSS share because the south lanes' middle
+lies on a row of VDD bumps, 20 um from the VSS bump rows on either side, so
+their current reaches a VSS bump through M8 and M9 over that distance. The
+probe above was repeated on a copy of the third grid's
+route with the grid rebuilt by ``pdngen``, at the same instance powers and
+bump points. Its VSS figures equal the sign-off run's within 0.01%. On VDD it
+reads the pairing partition 4.5 mV worse than the sign-off run does (not
+traced), so only the change between probes is used there.
+
+.. list-table:: Probe, worst drop on either supply
+   :header-rows: 1
+
+   * - Top mesh
+     - VDD
+     - VSS
+   * - third grid: M8 pairs of 2.0 um every 11.02 um, M9 every 20 um
+     - 2.47%
+     - 2.43%
+   * - M9 every 10 um
+     - 2.12%
+     - 2.07%
+   * - M9 every 8 um (``pdngen`` left out some straps, not used)
+     - 2.32%
+     - 2.23%
+   * - M8 pairs of 1.75 um every 5.51 um, M9 every 10 um
+     - 1.46%
+     - 1.90%
+   * - M8 pairs of 1.5 um every 5.51 um, M9 every 10 um
+     - 1.51%
+     - 1.91%
+
+The fourth row is the top's grid from 06750c4 on. Its M8 pairs keep 1.0 um
+between the straps (M8.S.8), and the pairs of each supply repeat twice as
+often as before, so the via stacks down to the partitions' M5 straps and the
+channels double in number. Those stacks take M6 and M7 area from the top's
+buses, which the top's global route has to show.

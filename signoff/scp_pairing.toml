@@ -14,8 +14,8 @@ reason = "both scan chains are stitched after placement, and scan_out, tied low 
 
 [[allow]]
 what = "constant_output"
-names = ["pair_data[0]", "pair_data[1]", "pair_data[2]", "pair_data[3]", "pair_data[4]", "pair_data[5]", "pair_data[6]", "pair_data[7]"]
-reason = "no record type lists bits 7:0 of the pair output, and unlisted bits are sent as zero (interface, Pair output)"
+names = ["pair_data[0]", "pair_data[1]", "pair_data[2]", "pair_data[3]", "pair_data[4]", "pair_data[5]", "pair_data[6]"]
+reason = "no record type lists bits 6:0 of the pair output, and unlisted bits are sent as zero (interface, Pair output)"
 
 [[macro]]
 name = "fakeram_256x128"

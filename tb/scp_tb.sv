@@ -336,17 +336,25 @@ module scp_tb;
     return record;
   endfunction
 
+  function automatic logic [127:0] extension_record(logic [7:0] tag, chain_t a, chain_t b);
+    logic [127:0] record;
+    record = '0;
+    record[127:126] = 2'd3;
+    record[125:118] = tag;
+    record[117:102] = a.read_start;
+    record[101:86] = a.read_end;
+    record[85:78] = a.hits;
+    record[77:62] = b.read_start;
+    record[61:46] = b.read_end;
+    record[45:38] = b.hits;
+    return record;
+  endfunction
+
   function automatic logic [127:0] rescue_record(logic [7:0] tag, int mate, int index, chain_t c, settings_t s);
     logic [127:0] record;
     logic [31:0] start;
-    logic [31:0] finish;
-    if (c.strand == 1'b0) begin
-      start = c.ref_start + 32'(s.insert_min);
-      finish = c.ref_start + 32'(s.insert_max);
-    end else begin
-      start = c.ref_end - 32'(s.insert_max);
-      finish = c.ref_end - 32'(s.insert_min);
-    end
+    if (c.strand == 1'b0) start = c.ref_start + 32'(s.insert_min);
+    else start = c.ref_end - 32'(s.insert_max);
     record = '0;
     record[127:126] = 2'd1;
     record[125:118] = tag;
@@ -354,8 +362,11 @@ module scp_tb;
     record[116:111] = 6'(index);
     record[110] = c.strand;
     record[109:78] = start;
-    record[77:46] = finish;
-    record[45:31] = c.score;
+    record[77:62] = s.insert_max - s.insert_min;
+    record[61:47] = c.score;
+    record[46:31] = c.read_start;
+    record[30:15] = c.read_end;
+    record[14:7] = c.hits;
     return record;
   endfunction
 
@@ -397,6 +408,7 @@ module scp_tb;
         records.push_back(rescue_record(pair.tag, 0, i, mate0.chains[i], s));
       end else begin
         records.push_back(pair_record(pair.tag, i, best, mate0.chains[i], mate1.chains[best]));
+        records.push_back(extension_record(pair.tag, mate0.chains[i], mate1.chains[best]));
         partnered[best] = 1'b1;
         pairs++;
       end
@@ -428,12 +440,15 @@ module scp_tb;
       2'd0: return $sformatf("pair tag %02x chains %0d,%0d strands %0d%0d starts %08x,%08x insert %0d score %0d",
                              record[125:118], record[117:112], record[111:106], record[105], record[104],
                              record[103:72], record[71:40], record[39:24], record[23:8]);
-      2'd1: return $sformatf("rescue tag %02x mate %0d chain %0d strand %0d window %08x..%08x score %0d",
-                             record[125:118], record[117], record[116:111], record[110], record[109:78],
-                             record[77:46], record[45:31]);
+      2'd1: return {$sformatf("rescue tag %02x mate %0d chain %0d strand %0d window %08x length %04x score %0d",
+                              record[125:118], record[117], record[116:111], record[110], record[109:78],
+                              record[77:62], record[61:47]),
+                    $sformatf(" read %04x..%04x hits %0d", record[46:31], record[30:15], record[14:7])};
       2'd2: return $sformatf("end tag %02x chains %0d,%0d pairs %0d flags %b", record[125:118], record[117:111],
                              record[110:104], record[103:97], record[96:93]);
-      default: return $sformatf("type 3 %032x", record);
+      default: return $sformatf("extension tag %02x reads %04x..%04x,%04x..%04x hits %0d,%0d", record[125:118],
+                                record[117:102], record[101:86], record[77:62], record[61:46], record[85:78],
+                                record[45:38]);
     endcase
   endfunction
 
@@ -561,10 +576,15 @@ module scp_tb;
   localparam int CORE_RESET_EDGES = 6;
   localparam int AXI_RESET_EDGES = 2;
   int open_tag = -1;
+  int extension_tag = -1;
   bit last_valid = 1'b0;
   bit last_ready = 1'b0;
   logic [127:0] last_data = '0;
   int records_received = 0;
+  int extensions_received = 0;
+  int hits_one_received = 0;
+  int hits_full_received = 0;
+  int read_wraps_received = 0;
   int ready_percent = 100;
   bit ready_force_low = 1'b0;
 
@@ -746,6 +766,19 @@ module scp_tb;
   endfunction
 
   // pair output monitor
+  function automatic void count_extents(logic [127:0] record);
+    if (record[127:126] == 2'd3) begin
+      extensions_received++;
+      if (record[85:78] == 8'd1 || record[45:38] == 8'd1) hits_one_received++;
+      if (record[85:78] == 8'd128 || record[45:38] == 8'd128) hits_full_received++;
+      if (record[101:86] < record[117:102] || record[61:46] < record[77:62]) read_wraps_received++;
+    end else if (record[127:126] == 2'd1) begin
+      if (record[14:7] == 8'd1) hits_one_received++;
+      if (record[14:7] == 8'd128) hits_full_received++;
+      if (record[30:15] < record[46:31]) read_wraps_received++;
+    end
+  endfunction
+
   function automatic void receive_record(logic [127:0] record);
     int tag;
     pair_item pair;
@@ -754,7 +787,17 @@ module scp_tb;
 
     records_received++;
     tag = int'(record[125:118]);
-    if (record[127:126] == 2'd3) fail($sformatf("record of type 3: %032x", record));
+
+    // every pair record directly followed by its pair extension
+    if (extension_tag >= 0 && (record[127:126] != 2'd3 || tag != extension_tag)) begin
+      fail($sformatf("pair record of pair %02x not followed by its pair extension: got %s", extension_tag,
+                     describe(record)));
+    end else if (extension_tag < 0 && record[127:126] == 2'd3) begin
+      fail($sformatf("pair extension without a pair record before it: %s", describe(record)));
+    end
+    extension_tag = record[127:126] == 2'd0 ? tag : -1;
+    count_extents(record);
+
     if (open_tag >= 0 && tag != open_tag) begin
       fail($sformatf("record of pair %02x inside the records of pair %02x", tag, open_tag));
     end
@@ -767,8 +810,8 @@ module scp_tb;
       end else begin
         open_tag = tag;
       end
-      if (!pair.broken && (pair.received >= pair.expected0.size() || pair.expected0[pair.received] != record)
-          && !(pair.alive[1] && pair.received < pair.expected1.size() && pair.expected1[pair.received] == record)) begin
+      if (!pair.broken && (pair.received >= pair.expected0.size() || pair.expected0[pair.received] !== record)
+          && !(pair.alive[1] && pair.received < pair.expected1.size() && pair.expected1[pair.received] === record)) begin
         fail($sformatf("pair %02x record %0d during reset: got %s", tag, pair.received, describe(record)));
         pair.broken = 1'b1;
       end
@@ -787,8 +830,8 @@ module scp_tb;
     end
     open_tag = tag;
     if (!pair.broken) begin
-      match[0] = pair.alive[0] && pair.received < pair.expected0.size() && pair.expected0[pair.received] == record;
-      match[1] = pair.alive[1] && pair.received < pair.expected1.size() && pair.expected1[pair.received] == record;
+      match[0] = pair.alive[0] && pair.received < pair.expected0.size() && pair.expected0[pair.received] === record;
+      match[1] = pair.alive[1] && pair.received < pair.expected1.size() && pair.expected1[pair.received] === record;
       if (!match[0] && !match[1]) begin
         expected = pair.received < pair.expected0.size() ? pair.expected0[pair.received] : '0;
         fail($sformatf("pair %02x record %0d: got %s, expected %s", tag, pair.received, describe(record),
@@ -832,11 +875,13 @@ module scp_tb;
       last_valid = 1'b0;
       return;
     end
-    if (last_valid && !last_ready && !(core_in_reset && cycle > core_low_edge + CORE_RESET_EDGES)) begin
+
+    // a waiting record may be dropped from the sixth edge after rst_n is first sampled low
+    if (last_valid && !last_ready && !(core_in_reset && cycle >= core_low_edge + CORE_RESET_EDGES)) begin
       if (!pair_valid) fail("pair_valid dropped before pair_ready");
       else if (pair_data !== last_data) fail("pair_data changed while waiting for pair_ready");
     end
-    if (pair_valid && pair_ready && trace) $display("TRACE %0d record %032x", cycle, pair_data);
+    if (pair_valid && trace) $display("TRACE %0d record %032x%s", cycle, pair_data, pair_ready ? "" : " waits");
     if (pair_valid && pair_ready) receive_record(pair_data);
     last_valid = pair_valid;
     last_ready = pair_ready;
@@ -1097,20 +1142,23 @@ module scp_tb;
         core_in_reset = 1'b1;
         core_low_edge = cycle;
         core_mid_run = 1'b1;
+        if (trace) $display("TRACE %0d rst_n low", cycle);
       end
     end else if (core_in_reset) begin
       core_in_reset = 1'b0;
       core_release = cycle;
       core_judged = 1'b1;
+      if (trace) $display("TRACE %0d rst_n high", cycle);
     end
 
     monitor_hits();
     monitor_pairs();
     if (core_in_reset && cycle == core_low_edge) clear_core_state();
     if (core_in_reset && cycle == core_low_edge + CORE_RESET_EDGES) begin
-      // a pair cut short by the reset ends without its end-of-pair record
+      // a pair cut short by the reset ends without its end-of-pair record, and maybe without an extension
       draining.delete();
       open_tag = -1;
+      extension_tag = -1;
     end
     pairs_in_history[(cycle - 1) % HISTORY] = pairs_in_count;
     pairs_out_history[cycle % HISTORY] = pairs_out_count;
@@ -1413,11 +1461,11 @@ module scp_tb;
 
   // chains of hits along one diagonal each
   function automatic void add_chain(pair_item pair, int mate, longint diagonal, int count, int strand, int step_max,
-                                    bit junk);
+                                    bit junk, int read_low = 0);
     int offset;
     logic [63:0] hit;
     for (int h = 0; h < count; h++) begin
-      offset = below(151);
+      offset = read_low + below(151);
       if (diagonal + longint'(offset) < 0) offset = int'(-diagonal) + below(20);
       hit = make_hit(diagonal + longint'(offset), offset, between(12, 32), strand, junk);
       if (mate == 0) pair.hits0.push_back(hit);
@@ -1448,18 +1496,31 @@ module scp_tb;
     return pair;
   endfunction
 
+  // least read offset of a chain, at times near the top so that the read end wraps in 17 bits
+  function automatic int random_read_low();
+    case (below(4))
+      0: return 0;
+      1: return 65385 - below(40);
+      default: return below(65385);
+    endcase
+  endfunction
+
   function automatic pair_item random_pair(int max_hits);
     pair_item pair;
     longint anchors[10];
     int strands[10];
     int partner_strands[10];
     longint offsets[10];
+    int read_low0[10];
+    int read_low1[10];
     int chains;
     int count;
     int a;
     int place;
+    bit long_chains;
     pair = new();
-    chains = between(1, 10);
+    long_chains = below(8) == 0;
+    chains = long_chains ? 1 : between(1, 10);
     place = below(10);
     for (int c = 0; c < chains; c++) begin
       if (place == 0) anchors[c] = longint'(below(400)) - 200;
@@ -1468,16 +1529,21 @@ module scp_tb;
       strands[c] = below(2);
       partner_strands[c] = below(5) == 0 ? strands[c] : 1 - strands[c];
       offsets[c] = longint'(between(-200, 1200));
+      read_low0[c] = random_read_low();
+      read_low1[c] = random_read_low();
     end
-    count = below(max_hits + 1);
+
+    // now and then up to 128 hits in one chain, so that the hit counts reach their top bits
+    count = long_chains ? (below(3) == 0 ? 128 : between(60, 128)) : below(max_hits + 1);
     for (int h = 0; h < count; h++) begin
       a = below(chains);
-      add_chain(pair, 0, anchors[a] + longint'(below(60)), 1, strands[a], 0, 1'b1);
+      add_chain(pair, 0, anchors[a] + longint'(below(long_chains ? 8 : 60)), 1, strands[a], 0, 1'b1, read_low0[a]);
     end
-    count = below(max_hits + 1);
+    count = long_chains ? (below(3) == 0 ? 128 : between(60, 128)) : below(max_hits + 1);
     for (int h = 0; h < count; h++) begin
       a = below(chains);
-      add_chain(pair, 1, anchors[a] + offsets[a] + longint'(below(60)), 1, partner_strands[a], 0, 1'b1);
+      add_chain(pair, 1, anchors[a] + offsets[a] + longint'(below(long_chains ? 8 : 60)), 1, partner_strands[a], 0,
+                1'b1, read_low1[a]);
     end
     pair.slot_mode = below(10) < 5 ? 0 : below(2) + 1;
     pair.junk = 1'b1;
@@ -1897,9 +1963,66 @@ module scp_tb;
     pair.junk = 1'b1;
     serial_pair(pair);
 
+    // eight mate-0 chains with one partner, mate-1 chain 1, and three mate-1 rescues
+    pair = new();
+    for (int k = 0; k < 8; k++) pair.hits0.push_back(make_hit(64'd1000 + 64'(40 * k), 3 * k, 20 + k, 0, 1'b0));
+    pair.hits1.push_back(make_hit(64'd90_000, 0, 20, 1, 1'b0));
+    pair.hits1.push_back(make_hit(64'd1400, 0, 30, 1, 1'b0));
+    pair.hits1.push_back(make_hit(64'd1450, 5, 60, 1, 1'b0));
+    pair.hits1.push_back(make_hit(64'd200_000, 0, 20, 1, 1'b0));
+    shuffle(pair, 0);
+    shuffle(pair, 1);
+    serial_pair(pair);
+    expect_shape(pair, 8, 1, 2 * 8 + 4);
+
+    // hit counts 85 and 127, then 42 and 128, with read extents across the 16 bits
+    pair = new();
+    for (int k = 0; k < 85; k++) pair.hits0.push_back(make_hit(64'd100_000 + 64'(k), 32'hA5A5 + k, 32 + k % 7, 0, 1'b0));
+    for (int k = 0; k < 127; k++) pair.hits1.push_back(make_hit(64'd100_300 + 64'(2 * k), 32'h5A5A + k, 17, 1, 1'b0));
+    shuffle(pair, 0);
+    shuffle(pair, 1);
+    pair.slot_mode = 2;
+    serial_pair(pair);
+    expect_shape(pair, 1, 0, 3);
+    pair = new();
+    for (int k = 0; k < 42; k++) pair.hits0.push_back(make_hit(64'd200_000 + 64'(k), 32'hFFD0 + k, 32, 1, 1'b0));
+    for (int k = 0; k < 128; k++) pair.hits1.push_back(make_hit(64'd200_400 + 64'(k), 32'h0F0F + k, 18, 0, 1'b0));
+    shuffle(pair, 0);
+    shuffle(pair, 1);
+    write_settings('{enable: 1'b1, gap: 16'd16, insert_min: 16'd100, insert_max: 16'd1000, orientation: 4'hF});
+    serial_pair(pair);
+    expect_shape(pair, 1, 0, 3);
+
+    // one hit each at the top of the read, and a rescue of 128 hits with a high score and a wrapped read end
+    pair = new();
+    pair.hits0.push_back(make_hit(64'd1000, 32'hFFFF, 200, 0, 1'b0));
+    pair.hits1.push_back(make_hit(64'd1300, 32'h8000, 20, 1, 1'b0));
+    serial_pair(pair);
+    expect_shape(pair, 1, 0, 3);
+    pair = new();
+    for (int k = 0; k < 128; k++) pair.hits1.push_back(make_hit(64'h2_0000 + 64'(k), 32'hFF80 + k, 200 + k % 56, 1, 1'b0));
+    shuffle(pair, 1);
+    write_settings('{enable: 1'b1, gap: 16'd16, insert_min: 16'h1234, insert_max: 16'h0FED, orientation: 4'h6});
+    serial_pair(pair);
+    expect_shape(pair, 0, 0, 2);
+    write_settings(RESET_SETTINGS);
+
     check_lane_counters();
     check_quiet_counters();
   endtask
+
+  // the stimulus itself: pair records with the given partner and the record count
+  function automatic void expect_shape(pair_item pair, int pairs, int partner, int total);
+    int found;
+    found = 0;
+    foreach (pair.expected0[k]) begin
+      if (pair.expected0[k][127:126] == 2'd0 && int'(pair.expected0[k][111:106]) == partner) found++;
+    end
+    if (found != pairs || pair.expected0.size() != total) begin
+      fail($sformatf("pair %02x gives %0d records with %0d pair records to chain %0d, planned %0d and %0d", pair.tag,
+                     pair.expected0.size(), found, partner, total, pairs));
+    end
+  endfunction
 
   task automatic test_reset_core();
     settings_t kept;
@@ -2397,6 +2520,8 @@ module scp_tb;
     finishing = 1'b1;
     $display("INFO %0d pairs in, %0d records, %0d writes, %0d reads, credit latency at most %0d", pairs_in_count,
              records_received, writes_done, reads_done, latency_max);
+    $display("INFO %0d pair extensions, records with 1 hit %0d, with 128 hits %0d, with a wrapped read end %0d",
+             extensions_received, hits_one_received, hits_full_received, read_wraps_received);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;

@@ -39,6 +39,10 @@ export SETUP_SLACK_MARGIN = 25
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
 
-# the width and pins at which the top was laid out (flow/scripts/dump_pins.tcl)
-export PAIRING_WIDTH = 63.936
-export PAIRING_PINS = $(PROJECT_DIR)/flow/scp_pairing/pins.tcl
+# The width and pins at which the top was laid out were held here (63.936 um,
+# pins from flow/scripts/dump_pins.tcl) until the pair extension grew the
+# block to 61.0% at that width. The width again follows from the starting
+# utilization, and the pins are placed in their windows
+# (flow/scripts/pairing_pins.tcl) until the top is laid out anew.
+export PAIRING_WIDTH =
+export PAIRING_PINS =

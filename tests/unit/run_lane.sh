@@ -1,7 +1,7 @@
 #!/bin/sh
 set -e
 cd "$(dirname "$0")/../.."
-build=build/lane_rtl/sim
+build=${BUILD_DIR:-build/lane_rtl/sim}
 mkdir -p "$build"
 
 verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \

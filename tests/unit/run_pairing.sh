@@ -2,7 +2,7 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build=$root/build/pairing_rtl
+build=${BUILD_DIR:-$root/build/pairing_rtl}
 seed=${1:-1}
 
 sources=(
@@ -19,6 +19,7 @@ sources=(
   "$root/tests/unit/scp_pairing_tb.sv"
 )
 
+mkdir -p "$build"
 status=0
 for comparators in 4 8 16; do
   verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \

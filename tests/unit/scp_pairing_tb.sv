@@ -8,7 +8,10 @@ module scp_pairing_tb;
     logic        strand;
     logic [31:0] start;
     logic [31:0] finish;
+    logic [15:0] read_start;
+    logic [15:0] read_end;
     logic [14:0] score;
+    logic [6:0]  hits_minus_one;
   } chain_t;
 
   typedef struct packed {
@@ -70,6 +73,13 @@ module scp_pairing_tb;
       chain.finish = chain.start + $urandom_range(20, 400);
     end
     chain.score = $urandom_range(0, 3) == 0 ? 15'($urandom) : 15'($urandom_range(1, 6));
+    chain.read_start = $urandom_range(0, 1) == 0 ? 16'($urandom_range(0, 150)) : 16'($urandom);
+    chain.read_end = $urandom_range(0, 3) == 0 ? 16'($urandom) : chain.read_start + 16'($urandom_range(12, 200));
+    case ($urandom_range(0, 3))
+      0: chain.hits_minus_one = 7'd0;
+      1: chain.hits_minus_one = 7'd127;
+      default: chain.hits_minus_one = 7'($urandom);
+    endcase
     return chain;
   endfunction
 
@@ -91,9 +101,10 @@ module scp_pairing_tb;
     data[118] = chain.strand;
     data[117:86] = chain.start;
     data[85:54] = chain.finish;
-    data[53:22] = $urandom;
+    data[53:38] = chain.read_start;
+    data[37:22] = chain.read_end;
     data[21:7] = chain.score;
-    data[6:0] = 7'($urandom);
+    data[6:0] = chain.hits_minus_one;
     return data;
   endfunction
 
@@ -123,8 +134,25 @@ module scp_pairing_tb;
     data[116:111] = 6'(index);
     data[110] = chain.strand;
     data[109:78] = chain.strand ? chain.finish - 32'(insert_max) : chain.start + 32'(insert_min);
-    data[77:46] = chain.strand ? chain.finish - 32'(insert_min) : chain.start + 32'(insert_max);
-    data[45:31] = chain.score;
+    data[77:62] = insert_max - insert_min;
+    data[61:47] = chain.score;
+    data[46:31] = chain.read_start;
+    data[30:15] = chain.read_end;
+    data[14:7] = 8'(chain.hits_minus_one) + 8'd1;
+    return data;
+  endfunction
+
+  function automatic logic [127:0] extension_record(input logic [7:0] tag, input chain_t first, input chain_t second);
+    logic [127:0] data;
+    data = '0;
+    data[127:126] = 2'd3;
+    data[125:118] = tag;
+    data[117:102] = first.read_start;
+    data[101:86] = first.read_end;
+    data[85:78] = 8'(first.hits_minus_one) + 8'd1;
+    data[77:62] = second.read_start;
+    data[61:46] = second.read_end;
+    data[45:38] = 8'(second.hits_minus_one) + 8'd1;
     return data;
   endfunction
 
@@ -170,6 +198,7 @@ module scp_pairing_tb;
         data[39:24] = best_insert[15:0];
         data[23:8] = 16'(mate0[i].score) + 16'(mate1[best].score);
         expected[tag].push_back(data);
+        expected[tag].push_back(extension_record(tag, mate0[i], mate1[best]));
       end else begin
         expected[tag].push_back(rescue_record(tag, 1'b0, i, mate0[i], insert_min, insert_max));
       end
@@ -273,6 +302,7 @@ module scp_pairing_tb;
 
   // record checker
   bit           in_pair = 1'b0;
+  bit           extension_due = 1'b0;
   logic [7:0]   current_tag;
   logic         held_valid = 1'b0;
   logic [127:0] held_data;
@@ -298,6 +328,15 @@ module scp_pairing_tb;
         $display("ERROR record of pair %0d inside pair %0d", tag, current_tag);
         errors++;
       end
+      if (extension_due && (pair_data[127:126] != 2'd3 || tag != current_tag)) begin
+        $display("ERROR pair record of pair %0d not followed by its pair extension: %h", current_tag, pair_data);
+        errors++;
+      end
+      if (!extension_due && pair_data[127:126] == 2'd3) begin
+        $display("ERROR pair extension without a pair record before it: %h", pair_data);
+        errors++;
+      end
+      extension_due = pair_data[127:126] == 2'd0;
       in_pair = pair_data[127:126] != 2'd2;
       current_tag = tag;
       if (expected[tag].size() == 0) begin
@@ -371,6 +410,7 @@ module scp_pairing_tb;
       expected[t].delete();
     end
     in_pair = 1'b0;
+    extension_due = 1'b0;
     pairs_made = pairs_checked;
     repeat (15) @(posedge clk);
     if (pair_valid || chain_ready != 4'b0000) begin
