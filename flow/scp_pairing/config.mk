@@ -30,6 +30,12 @@ export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
 # placement
 export PLACE_DENSITY = 0.60
 
+# The repairs work on estimated wires, and the extracted block read 328.5 ps
+# of transition at the SS corner on one 90 um net to a pair_data output buffer
+# (runs/pair_extension.rst), over the library's 320 ps. Its placement and
+# global-route repairs aim 10% under the limit.
+export SLEW_MARGIN = 10
+
 # The extracted block read 31 ps less setup slack than the global-route
 # estimate (runs/first_full_pass.rst), so the repairs before routing aim
 # higher than the lane's.
