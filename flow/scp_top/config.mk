@@ -26,6 +26,8 @@ export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/top_floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_partitions.tcl
 export MACRO_PLACE_HALO = 0 0
 export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
+# strap ends at the partitions cut back after pdngen
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/top_pdn_trim.tcl
 
 # pins
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_pins.tcl
