@@ -128,9 +128,18 @@ their date line.
        netlist, constraints and parasitics equal to the handed-off third
        round's
 
-The fourth round, the top's final report, GDS and views, the top's sign-off
-run and the project's scripts had not finished at 05:00, when this record
-was written; the run goes on in its build folder.
+The run was then continued from the third round's database in the same
+build folder: the fourth round, the top's final report, GDS, picture and
+views ended without error. Against the handed-off results of 15bd1bb, the
+final DEF, netlist and SDC written from the fourth round are equal byte for
+byte, and the SPEF differs only in its date line. The final report reads
+setup +20.0 ps at SS and 1,179 hold buffers, as handed off.
+
+The top's ``signoff run`` on that result (6 jobs) had reported its checks
+as passed, except ir, open on its pending rows as handed off, when the
+machine stopped; drc, mutants and the record had not finished, and the project's own checks, scan shift and the four-state reset
+simulation were not run. The build folder was lost with the machine, so
+those items of the repeat were not run.
 
 The top's databases differ from the handed-off ones from its global route
 on, in about 1,000 bytes of the 28 MB database, while every DEF, netlist,

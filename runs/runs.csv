@@ -53,3 +53,8 @@ repeat_builds,2026-12-26,60a7536,scp_top,eco_repair,-7.7,-7.7,3.5,0,0,,,,complet
 wide_straps,2026-12-26,3d02b77,scp_lane,signoff,22.4,0.0,16.5,0,0,3220.0,,57.6,third grid on a branch from 60a7536 (not landed; its two script changes are in the record): 0.408 um M5 straps; full signoff run SIGNOFF PASS (28 checks); own drop 0.33%
 wide_straps,2026-12-26,3d02b77,scp_pairing,signoff,-26.2,-81.4,16.8,0,0,4308.2,,56.1,third grid: 0.408 um M5 straps; full signoff run SIGNOFF FAIL on slack (6 chain-bus inputs miss setup at SS) and its record; own drop 0.28%; cause not traced
 wide_straps,2026-12-26,3d02b77,scp_top,6_final,-263.3,-516.7,-19.7,0,0,,,,third grid before the ECO stage: M8 pairs centred on each partition; signoff ir at the route 1.83% VDD and 2.44% VSS (7.08% and 7.00% handed off); not handed off
+repeat_builds,2026-12-26,60a7536,scp_top,eco_long,20.0,0.0,,0,0,,,,complete make signoff from a clean checkout: ECO fourth round and final views with the same DEF netlist SDC and SPEF (but its date) as 15bd1bb; top signoff run stopped by the machine before drc and mutants
+pair_extension,2026-12-26,4af672b,scp_lane,signoff,22.4,0.0,16.5,0,0,3220.0,,57.6,pair extension RTL (lane RTL unchanged) with the third grid's partition straps; full signoff run SIGNOFF PASS (26 checks)
+pair_extension,2026-12-26,4af672b,scp_pairing,signoff,,,,0,,,34090,61.0,pair extension grows the partition; width from 52% utilization (74.682 um); signoff run stopped after slack passed 36 of 36 and electrical failed one pin (328.5 ps at SS on a 90 um net to a pair_data output buffer)
+pair_extension,2026-12-26,4af672b,scp_top,5_1_grt,-84.0,-181.2,-42.8,0,,,,,denser M8 mesh of 06750c4 and a die of 301.5 x 221.4 um; hold left to the ECO stage
+pair_extension,2026-12-26,4af672b,scp_top,5_2_route,,,,0,54,,,,detailed route stopped after 31 iterations (66 min) at 43 to 60 violations: all at the center channel's VDD strap ends where an M5-to-M8 stack fills the gap that lane pins leave through

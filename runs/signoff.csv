@@ -1,20 +1,20 @@
 name,figure,value
 scp_lane,bench_credit_latency_max,9
 scp_lane,bench_cycles_per_pair,32
-scp_lane,bench_cycles_per_pair16,73.38
+scp_lane,bench_cycles_per_pair16,77.97
 scp_lane,bench_cycles_per_pair_shapes,32
-scp_lane,cell_area_um2,3206.97
+scp_lane,cell_area_um2,3220.04
 scp_lane,core_area_um2,9405.89
 scp_lane,die_area_um2,9841.24
 scp_lane,excepted_endpoints,0
 scp_lane,exceptions,2
-scp_lane,hold_slack_ns,0.010355
+scp_lane,hold_slack_ns,0.016479
 scp_lane,period_ns,0.938
-scp_lane,power_mw,46.9027
-scp_lane,setup_slack_ns,0.010587
+scp_lane,power_mw,46.9412
+scp_lane,setup_slack_ns,0.022418
 scp_lane,synth_cells,21108
 scp_lane,timed_endpoints,14822
-scp_lane,wire_length_um,119406
+scp_lane,wire_length_um,120495
 scp_pairing,bench_credit_latency_max,9
 scp_pairing,bench_cycles_per_pair,32
 scp_pairing,bench_cycles_per_pair16,73.38
