@@ -8,8 +8,8 @@ LEVEL ?= scp_lane
 cores_scp_lane = 4
 cores_scp_pairing = 5
 cores_scp_top = 10
-cores_scp_top_eco = 6
-cores_scp_top_eco_repair = 4
+cores_scp_top_eco = 10
+cores_scp_top_eco_repair = 10
 cores = $(if $(filter command line,$(origin NUM_CORES)),$(NUM_CORES),$(or $(cores_$(1)),$(NUM_CORES)))
 
 BUILD_DIR ?= $(CURDIR)/build/flow

@@ -297,6 +297,36 @@ proc rehang_far_sinks {distance} {
     utl::info FLW 972 [format "%s: moved from %s (%.1f um) to %s (%.1f um)" [$iterm getName] \
       [$old_net getName] [ord::dbu_to_microns $current] [$new_net getName] [ord::dbu_to_microns $best_distance]]
   }
+
+  # A tree buffer left without sinks is removed with its net, since the
+  # router stops on a net with only a driver (DRT-0222). Its input net then
+  # loses a sink and is routed again.
+  set block [ord::get_db_block]
+  set emptied 1
+  while {$emptied} {
+    set emptied 0
+    foreach name [dict keys $changed] {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
+        continue
+      }
+      set inst [[lindex [$net getITerms] 0] getInst]
+      set input_net ""
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          set input_net [[$iterm getNet] getName]
+        }
+      }
+      utl::info FLW 973 "[$inst getName]: removed with [$net getName], which has no sinks left"
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      dict unset changed $name
+      if {$input_net ne ""} {
+        dict set changed $input_net 1
+      }
+      set emptied 1
+    }
+  }
   array unset ::register_roots
   return [dict keys $changed]
 }
