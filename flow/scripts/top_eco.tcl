@@ -45,7 +45,9 @@ proc legalize_changed {masters locked} {
       }
     }
   }
-  detailed_placement
+  # a wire buffer of a net routed over a partition lands on it, up to half a
+  # lane from the nearest row
+  detailed_placement -max_displacement {1000 400}
   foreach name $locked {
     set inst [$block findInst $name]
     if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED"} {
