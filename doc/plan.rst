@@ -576,11 +576,11 @@ flip-flop of the chain.
      - ``scan_in[1]`` inverted
    * - ``scp_pairing``
      - 0
-     - 2,621
+     - 3,465
      - ``scan_in[0]`` inverted
    * - ``scp_pairing``
      - 1
-     - 2,621
+     - 3,465
      - ``scan_in[1]`` inverted
    * - ``scp_top``
      - 10
