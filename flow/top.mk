@@ -29,6 +29,12 @@ top-final: top-route
 # routes again the nets that are still detoured, and its fourth the nets
 # that are still long.
 eco_results = $(BUILD_DIR)/scp_top_eco/results
+
+# The second round's detailed route of the pair extension's top stayed at
+# 3,057 violations in the center channel, beside the first round's slew
+# buffers, so the stage ends after its first round unless more are asked for.
+TOP_ECO_ROUNDS ?= 1
+
 .PHONY: top-eco
 top-eco: top-final
 	mkdir -p $(eco_results)
@@ -39,6 +45,7 @@ top-eco: top-final
 	cp $(eco_results)/6_1_fill.odb $(eco_results)/6_1_repaired.odb
 	cp $(eco_results)/6_1_fill.sdc $(eco_results)/6_1_repaired.sdc
 	cp $(eco_results)/6_eco_repair.spef $(eco_results)/6_1_repaired.spef
+ifneq ($(TOP_ECO_ROUNDS),1)
 	$(call run_script,scp_top_eco,flow/scripts/top_eco_slew.tcl)
 	cp $(eco_results)/6_1_fill.odb $(eco_results)/6_2_slew.odb
 	cp $(eco_results)/6_1_fill.sdc $(eco_results)/6_2_slew.sdc
@@ -48,6 +55,7 @@ top-eco: top-final
 	cp $(eco_results)/6_1_fill.sdc $(eco_results)/6_3_detours.sdc
 	cp $(eco_results)/6_eco_detours_again.spef $(eco_results)/6_3_detours.spef
 	$(call run_script,scp_top_eco,flow/scripts/top_eco_long.tcl)
+endif
 	$(call orfs,scp_top_eco) do-6_final.sdc do-6_report do-gds
 	$(call top_report,6_final,scp_top_eco)
 	QT_QPA_PLATFORM=offscreen $(call run_script,scp_top_eco,flow/scripts/save_routed_image.tcl) OR_ARGS=-gui
