@@ -58,3 +58,9 @@ pair_extension,2026-12-26,4af672b,scp_lane,signoff,22.4,0.0,16.5,0,0,3220.0,,57.
 pair_extension,2026-12-26,4af672b,scp_pairing,signoff,,,,0,,,34090,61.0,pair extension grows the partition; width from 52% utilization (74.682 um); signoff run stopped after slack passed 36 of 36 and electrical failed one pin (328.5 ps at SS on a 90 um net to a pair_data output buffer)
 pair_extension,2026-12-26,4af672b,scp_top,5_1_grt,-84.0,-181.2,-42.8,0,,,,,denser M8 mesh of 06750c4 and a die of 301.5 x 221.4 um; hold left to the ECO stage
 pair_extension,2026-12-26,4af672b,scp_top,5_2_route,,,,0,54,,,,detailed route stopped after 31 iterations (66 min) at 43 to 60 violations: all at the center channel's VDD strap ends where an M5-to-M8 stack fills the gap that lane pins leave through
+pair_extension,2026-12-26,3b9956e,scp_pairing,signoff,33.6,0.0,9.3,0,0,5597.0,40404,56.4,clean checkout with SLEW_MARGIN 10: full signoff run SIGNOFF PASS (26 checks); worst transition 280.9 ps; drop 0.36% VDD 0.39% VSS
+pair_extension,2026-12-26,3b9956e,scp_top,5_1_grt,-747.2,-2053.3,-46.9,0,,,,,trimmed M5 strap ends; unbuffered chain-bus nets from the lanes to the pairing partition; hold left to the ECO stage
+pair_extension,2026-12-26,3b9956e,scp_top,5_2_route,-563.3,-1354.7,-10.3,0,0,,,,detailed route converged in 23 min at 10 threads (9207 704 414 30 2 2 ... 0); setup misses on unbuffered chain-bus nets (u_lane2/chain_data[122] 852 ps transition)
+pair_extension,2026-12-26,405b559,scp_top,eco_repair,-79.0,-169.0,8.5,0,0,,,,ECO first round after two stops (DRT-0222 on an emptied clock leaf; DPL-0036 on a wire buffer over a lane): 701 slew buffers on 558 nets; routed clean; figures from a two-corner session
+pair_extension,2026-12-26,405b559,scp_top,eco_slew,-8.3,-8.3,7.8,0,3057,,,,ECO second round: 180 detoured nets routed again; detailed route stayed at 3057 violations in the center channel from iteration 5 to 64; stopped and not used
+pair_extension,2026-12-26,1279803,scp_top,signoff,-33.7,-98.3,-9.8,0,32127,1849.3,11967,,route of 3b9956e and ECO first round: full signoff run SIGNOFF FAIL (21 pass; slack electrical clocks drc lvs fail; ir 1.55% VDD 1.68% VSS passes but for its stale pending row; levels read before the lane's run ended); flat setup -29.8 ps hold -2.1 ps

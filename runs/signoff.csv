@@ -17,33 +17,33 @@ scp_lane,timed_endpoints,14822
 scp_lane,wire_length_um,120495
 scp_pairing,bench_credit_latency_max,9
 scp_pairing,bench_cycles_per_pair,32
-scp_pairing,bench_cycles_per_pair16,73.38
+scp_pairing,bench_cycles_per_pair16,77.97
 scp_pairing,bench_cycles_per_pair_shapes,32
-scp_pairing,cell_area_um2,4283.3
-scp_pairing,core_area_um2,12793.2
-scp_pairing,die_area_um2,13385.8
+scp_pairing,cell_area_um2,5597.01
+scp_pairing,core_area_um2,15018.6
+scp_pairing,die_area_um2,15635.6
 scp_pairing,excepted_endpoints,0
 scp_pairing,exceptions,2
-scp_pairing,hold_slack_ns,0.012373
+scp_pairing,hold_slack_ns,0.009294
 scp_pairing,period_ns,0.938
-scp_pairing,power_mw,33.8716
-scp_pairing,setup_slack_ns,0.039309
-scp_pairing,synth_cells,26323
-scp_pairing,timed_endpoints,21582
-scp_pairing,wire_length_um,158137
+scp_pairing,power_mw,38.8623
+scp_pairing,setup_slack_ns,0.033563
+scp_pairing,synth_cells,34090
+scp_pairing,timed_endpoints,28492
+scp_pairing,wire_length_um,215288
 scp_top,bench_credit_latency_max,9
 scp_top,bench_cycles_per_pair,32
-scp_top,bench_cycles_per_pair16,73.38
+scp_top,bench_cycles_per_pair16,77.97
 scp_top,bench_cycles_per_pair_shapes,32
-scp_top,cell_area_um2,1851.66
-scp_top,core_area_um2,63267.4
-scp_top,die_area_um2,64369
+scp_top,cell_area_um2,1849.33
+scp_top,core_area_um2,65635.2
+scp_top,die_area_um2,66760.1
 scp_top,excepted_endpoints,0
 scp_top,exceptions,4
-scp_top,hold_slack_ns,0.009767
+scp_top,hold_slack_ns,-0.009778
 scp_top,period_ns,0.938
-scp_top,power_mw,228.91
-scp_top,setup_slack_ns,0.020044
+scp_top,power_mw,46.3476
+scp_top,setup_slack_ns,-0.033704
 scp_top,synth_cells,9443
-scp_top,timed_endpoints,11870
-scp_top,wire_length_um,232787
+scp_top,timed_endpoints,12182
+scp_top,wire_length_um,278733
