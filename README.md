@@ -182,7 +182,7 @@ step's database is newer.
 | `make lane-place`, `make pairing-place`, `make top-place` | one level through global and detailed placement |
 | `make lane-final`, `make pairing-final` | a partition through clock tree, routing, fill and GDS |
 | `make lane-views`, `make pairing-views` | a partition's hand-off views (GDS, LEF, Liberty for each corner, netlist, SPEF, SDC) |
-| `make top-cts`, `make top-route`, `make top-final`, `make top-eco`, `make top-views` | the top through its H-tree, the clock routed first and then the rest, GDS, the ECO stage on the routed database (sub-tree pads, slew and hold, detoured and long nets routed again) and views |
+| `make top-cts`, `make top-route`, `make top-final`, `make top-eco`, `make top-views` | the top through its H-tree, the clock routed first and then the rest, GDS, the ECO stage on the routed database (registers moved to nearer clock leaves, sub-tree pads, slew, setup and hold; with `TOP_ECO_ROUNDS=4` also the detoured and long nets routed again) and views |
 | `make check-floorplan LEVEL=scp_lane` | the floorplan and scan check on a placed level |
 | `make checks` | flat timing and the targets that the sign-off command does not measure (`doc/signoff.rst`) |
 | `make scan-shift`, `make reset-xprop` | the scan shift simulation and the four-state reset simulation |
