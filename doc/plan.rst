@@ -509,7 +509,10 @@ that are still so detoured (``top_eco_slew.tcl``, ``top_eco_detours.tcl``).
 Those routes clear the global router's overflow by detours again, so a
 fourth round routes every net whose wires are longer than 1.5 times its pin
 box plus 30 um with no extra congestion rounds, and leaves the overflow to
-the detailed router (``top_eco_long.tcl``).
+the detailed router (``top_eco_long.tcl``). On the top with the pair
+extension, the second round's detailed route stayed at 3,057 violations in
+the center channel, so ``make top-eco`` runs the first round only unless
+``TOP_ECO_ROUNDS`` asks for the others.
 With both corners loaded, the session gives ``axi_clk`` one source latency
 at both corners, up to 24 ps off at the gate's output, so that error is
 added to the hold uncertainty between the two clocks for each repair, and
