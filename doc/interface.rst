@@ -196,15 +196,16 @@ returned in the order of the beats, and the seeder samples a beat's credit one
 edge after the beat has left.
 
 Latency is counted in ``clk`` edges. A beat that the block samples at edge *n*
-has its credit sampled by the seeder at edge *n* + *L*. *L* is at least 3,
-and at most 5 for a beat that arrives when the buffer holds no backlog: the
-distributor has not waited for a free lane, nor been held by
-``CONTROL.enable``, from 12 cycles before the beat until its credit. The 12
-credits cover the 5
+has its credit sampled by the seeder at edge *n* + *L*. *L* is at least 3.
+While the distributor neither waits for a free lane nor is held by
+``CONTROL.enable``, the credit of a beat sampled at edge *n* is sampled at the
+latest at edge *n* + 5 or one edge after the previous beat's credit, whichever
+is later. The 12 credits cover the 5
 cycles inside the block and 7 cycles outside it, from the edge at which the
 seeder samples a credit to the edge at which the block samples the beat that
 the credit allows. With a standing queue in the buffer, which follows any stall
-of the lanes, the credit latency equals 12 minus the seeder's loop. A seeder
+of the lanes and the start after a reset, the credit latency equals 12 minus
+the seeder's loop. A seeder
 whose loop is 7 cycles therefore sees at most 5 cycles at full rate. A faster
 seeder sees up to 12 minus its loop after a stall, and loses no throughput.
 
@@ -226,9 +227,12 @@ Lane assignment
 
 Each pair is handled by one of four chaining lanes. At the first beat of a
 pair the distributor waits for a free lane and picks the next free lane in
-round-robin order. The beats of a pair leave the buffer for their lane at up to
-one beat per cycle. While ``CONTROL.enable`` is low the distributor starts no
-new pair, and a pair already started is finished.
+round-robin order, starting from lane 0 after ``rst_n``. The beats of a pair
+leave the buffer for their lane at up to one beat per cycle. While
+``CONTROL.enable`` is low the distributor starts no new pair, and a pair
+already started is finished. A pair starts only if ``CONTROL.enable`` was 1
+just before the edge at which its first beat leaves the buffer, as for the
+settings copy.
 
 Settings copy
 ~~~~~~~~~~~~~
@@ -274,15 +278,15 @@ among them does not affect any result.
      - least reference position
    * - reference end
      - 32
-     - greatest reference position plus seed length, computed in 33 bits, low
-       32 bits kept
+     - greatest of reference position plus seed length over the hits,
+       computed in 33 bits, then low 32 bits kept
    * - read start
      - 16
      - least read offset
    * - read end
      - 16
-     - greatest read offset plus seed length, computed in 17 bits, low 16 bits
-       kept
+     - greatest of read offset plus seed length over the hits, computed in
+       17 bits, then low 16 bits kept
    * - score
      - 15
      - sum of seed lengths
@@ -325,8 +329,9 @@ Pair output
 
 ``pair_valid`` and ``pair_ready`` follow the usual valid and ready rules: a
 record moves at an edge where both are high, and ``pair_data`` is held while
-``pair_valid`` waits for ``pair_ready``. The records of one pair leave
-back to back, with no record of another pair between them. Pairs can leave in
+``pair_valid`` waits for ``pair_ready``. The records of one pair leave with
+no record of another pair between them, and ``pair_valid`` can be low between
+two of them. Pairs can leave in
 any order, because the lanes finish at different times, so the receiver matches
 records to pairs by the pair tag.
 
@@ -508,7 +513,7 @@ does not list read as zero and ignore writes.
      - ``STATUS``
      - RO
      - 3:0, 7:4
-     - 0
+     - 0x0F (0 during ``rst_n``)
      - lanes free to take a pair (bit *k* for lane *k*); beats in the input
        buffer, 0 to 12
    * - 0x040 + 4 × *k*
@@ -525,8 +530,9 @@ does not list read as zero and ignore writes.
      - chains dropped by lane *k* beyond 64 per mate
 
 The counters wrap at 2\ :sup:`32` and are cleared only by ``rst_n``. They are
-read from the ``clk`` domain, so a read returns the count at an ``axi_clk``
-edge. The ``STATUS`` fields are sampled likewise.
+read from the ``clk`` domain, so a read returns the count of events up to the
+``axi_clk`` edge at which its address is taken. The ``STATUS`` fields are
+sampled likewise.
 
 Resets
 ------
@@ -546,7 +552,7 @@ Both resets are synchronous and active low, and either can be asserted alone.
      - registers, register port
    * - ``s_axi_aresetn``
      - 4 ``axi_clk`` cycles
-     - register port state, registers to their reset values
+     - register port state, RW registers to their reset values
      - everything in the ``clk`` domain, pairs in flight and their settings
 
 The reset is registered at the pin and passes through reset pipelines, so it
@@ -556,8 +562,8 @@ edge at which ``rst_n`` is sampled low, and until the initial credits,
 ``pair_valid`` is low until the first record after the reset, and the counters
 read zero. Pairs in flight are lost. Records that leave before that edge
 are correct, but a pair whose records are cut short by the reset has no
-end-of-pair record, so a receiver discards the records of any pair that has
-no end-of-pair record when it sees ``rst_n``.
+end-of-pair record, so at that edge a receiver discards the records of any
+pair whose end-of-pair record it has not received.
 
 From the second ``axi_clk`` edge at which ``s_axi_aresetn`` is sampled low
 and while it stays low, ``s_axi_awready``, ``s_axi_wready``,
@@ -590,6 +596,8 @@ At 32 hits per mate and up to 8 chains per mate, the block takes one pair every
 32 cycles from the hit port, which is the rate at which a seeder fills it at
 two hits per beat. Each lane needs under 128 cycles for such a pair, and the
 pairing partition needs *n* + *n* × ⌈*n* / *P*⌉ cycles of its mate-0 memory
-for *n* chains per mate with *P* comparators. A pair with *n0* and *n1* chains gives at most
+for *n* chains per mate with *P* comparators (*n* writes and
+*n* × ⌈*n* / *P*⌉ comparison reads, so 8 chains per mate take 8 comparison
+cycles at *P* = 8). A pair with *n0* and *n1* chains gives at most
 2 *n0* + *n1* + 1 records on the pair output, 25 at 8 chains per mate, so the
 pair output keeps up while ``pair_ready`` stays high.

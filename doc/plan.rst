@@ -198,7 +198,8 @@ Pairing partition
 
 The slot of lane *k* takes the lane's chains at addresses 64 × *k* plus the
 chain index of ``M0`` (mate 0) and ``M1`` (mate 1). ``chain_ready`` of a lane
-is low while its slot still holds an earlier pair, and while a comparator read
+is low from a pair's second end-of-mate transfer until its end-of-pair record
+is written to the output buffer, and while a comparator read
 or another lane's write holds the memory that the transfer needs.
 
 Size
