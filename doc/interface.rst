@@ -565,10 +565,11 @@ are correct, but a pair whose records are cut short by the reset has no
 end-of-pair record, so at that edge a receiver discards the records of any
 pair whose end-of-pair record it has not received.
 
-From the second ``axi_clk`` edge at which ``s_axi_aresetn`` is sampled low
+From the first ``axi_clk`` edge at which ``s_axi_aresetn`` is sampled low
 and while it stays low, ``s_axi_awready``, ``s_axi_wready``,
 ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` are low, and a request
-in progress is lost without a response. The ready signals rise at the latest 4
+in progress is lost without a response, also one whose response was waiting
+for its ready at that edge. The ready signals rise at the latest 4
 ``axi_clk`` cycles after the first ``axi_clk`` edge at which
 ``s_axi_aresetn`` is sampled high, so the master may assert a request in the
 first cycle after reset and it waits for the ready. The registers hold their reset values from

@@ -48,6 +48,9 @@ module scp_top_registers (
   localparam logic [1:0] OKAY = 2'd0;
   localparam logic [1:0] SLVERR = 2'd2;
 
+  logic        write_address_ready;
+  logic        write_data_ready;
+  logic        write_response_valid;
   logic        write_address_held;
   logic        write_data_held;
   logic [9:0]  write_address;
@@ -62,6 +65,8 @@ module scp_top_registers (
   logic        write_mapped;
   logic [15:0] write_mask;
 
+  logic        read_address_ready;
+  logic        read_response_valid;
   logic        read_address_held;
   logic [9:0]  read_address;
   logic        read_address_taken;
@@ -71,25 +76,35 @@ module scp_top_registers (
   logic [31:0] read_value;
   logic        read_mapped;
 
+  // port handshakes
+  // the pin register's output clears the readies and valids at the ports one
+  // edge before it resets the logic behind them, so they are low from the
+  // first axi_clk edge that samples s_axi_aresetn low
+  assign s_axi_awready = write_address_ready & rst_n;
+  assign s_axi_wready = write_data_ready & rst_n;
+  assign s_axi_bvalid = write_response_valid & rst_n;
+  assign s_axi_arready = read_address_ready & rst_n;
+  assign s_axi_rvalid = read_response_valid & rst_n;
+
   // write channels
   assign write_address_taken = s_axi_awvalid & s_axi_awready;
   assign write_data_taken = s_axi_wvalid & s_axi_wready;
   assign write_response_taken = s_axi_bvalid & s_axi_bready;
   assign write_address_next = (write_address_held | write_address_taken) & ~write_response_taken;
   assign write_data_next = (write_data_held | write_data_taken) & ~write_response_taken;
-  assign write_fire = write_address_held & write_data_held & ~s_axi_bvalid;
+  assign write_fire = write_address_held & write_data_held & ~write_response_valid;
 
   always_ff @(posedge axi_clk) begin
     if (!rst_n) begin
       write_address_held <= 1'b0;
       write_data_held <= 1'b0;
-      s_axi_awready <= 1'b0;
-      s_axi_wready <= 1'b0;
+      write_address_ready <= 1'b0;
+      write_data_ready <= 1'b0;
     end else begin
       write_address_held <= write_address_next;
       write_data_held <= write_data_next;
-      s_axi_awready <= ~write_address_next;
-      s_axi_wready <= ~write_data_next;
+      write_address_ready <= ~write_address_next;
+      write_data_ready <= ~write_data_next;
     end
   end
 
@@ -120,11 +135,11 @@ module scp_top_registers (
 
   always_ff @(posedge axi_clk) begin
     if (!rst_n) begin
-      s_axi_bvalid <= 1'b0;
+      write_response_valid <= 1'b0;
     end else if (write_fire) begin
-      s_axi_bvalid <= 1'b1;
+      write_response_valid <= 1'b1;
     end else if (write_response_taken) begin
-      s_axi_bvalid <= 1'b0;
+      write_response_valid <= 1'b0;
     end
   end
 
@@ -161,15 +176,15 @@ module scp_top_registers (
   assign read_address_taken = s_axi_arvalid & s_axi_arready;
   assign read_response_taken = s_axi_rvalid & s_axi_rready;
   assign read_address_next = (read_address_held | read_address_taken) & ~read_response_taken;
-  assign read_fire = read_address_held & ~s_axi_rvalid;
+  assign read_fire = read_address_held & ~read_response_valid;
 
   always_ff @(posedge axi_clk) begin
     if (!rst_n) begin
       read_address_held <= 1'b0;
-      s_axi_arready <= 1'b0;
+      read_address_ready <= 1'b0;
     end else begin
       read_address_held <= read_address_next;
-      s_axi_arready <= ~read_address_next;
+      read_address_ready <= ~read_address_next;
     end
   end
 
@@ -207,11 +222,11 @@ module scp_top_registers (
 
   always_ff @(posedge axi_clk) begin
     if (!rst_n) begin
-      s_axi_rvalid <= 1'b0;
+      read_response_valid <= 1'b0;
     end else if (read_fire) begin
-      s_axi_rvalid <= 1'b1;
+      read_response_valid <= 1'b1;
     end else if (read_response_taken) begin
-      s_axi_rvalid <= 1'b0;
+      read_response_valid <= 1'b0;
     end
   end
 
