@@ -13,10 +13,10 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # functional operation holds scan_en low
 set_case_analysis 0 [get_ports scan_en]
 
-# Bits 7:0 of every pair output record are zero. The pairing partition ties
+# Bits 6:0 of every pair output record are zero. The pairing partition ties
 # them low inside, which its Liberty view cannot express, so they are held at
 # 0 here instead of standing as outputs without a path.
-set_case_analysis 0 [get_pins {u_pairing/pair_data[0] u_pairing/pair_data[1] u_pairing/pair_data[2] u_pairing/pair_data[3] u_pairing/pair_data[4] u_pairing/pair_data[5] u_pairing/pair_data[6] u_pairing/pair_data[7]}]
+set_case_analysis 0 [get_pins {u_pairing/pair_data[0] u_pairing/pair_data[1] u_pairing/pair_data[2] u_pairing/pair_data[3] u_pairing/pair_data[4] u_pairing/pair_data[5] u_pairing/pair_data[6]}]
 
 # electrical
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
