@@ -56,7 +56,7 @@ proc census {block} {
     if {[string match *_ASAP7_75t_SL [$master getName]]} {
       dict incr counts slvt
     }
-    if {[regexp {^hold\d+$} [$inst getName]]} {
+    if {[regexp {^hold(\d+|_mend_\d+_\d+)$} [$inst getName]]} {
       dict incr counts hold
       dict set counts hold_area [expr {[dict get $counts hold_area] + $size}]
     }
@@ -165,8 +165,10 @@ set passed [expr {$passed && $share <= 35.0}]
 lappend figures [format "all %.1f%% of %d cells" $share $all_cells]
 incr failures [expr {![result slvt_share $passed "[join $figures {, }] (at most 35%)"]}]
 
-# Hold repair names its buffers and delay cells hold<n>. The repair logs beside
-# each database give the count that was inserted, for comparison.
+# Hold repair names its buffers and delay cells hold<n>, and the routed hold
+# pass names the buffers it puts in front of short endpoints
+# hold_mend_<round>_<n>. The logs beside each database give the count that was
+# inserted, for comparison.
 set figures {}
 set passed 1
 set all_area 0.0
@@ -175,9 +177,17 @@ foreach level {scp_lane scp_pairing scp_top} {
   set share [expr {100.0 * [dict get $counts $level hold_area] / [dict get $counts $level area]}]
   set passed [expr {$passed && $share < 10.0}]
   set inserted 0
-  foreach log [glob -nocomplain [file join [file dirname [dict get $databases $level]] .. logs {[1-6]_*.log}]] {
+  set logs [glob -nocomplain -directory [file join [file dirname [dict get $databases $level]] .. logs] *.log]
+  if {$level eq "scp_top"} {
+    lappend logs {*}[glob -nocomplain -directory $flow_dir/scp_top/logs *.log]
+  }
+  foreach log $logs {
     set stream [open $log]
-    foreach {match count} [regexp -all -inline {Inserted (\d+) hold buffers} [read $stream]] {
+    set text [read $stream]
+    foreach {match count} [regexp -all -inline {Inserted (\d+) hold buffers} $text] {
+      incr inserted $count
+    }
+    foreach {match count} [regexp -all -inline {FLW-0972\] (\d+) endpoints mended} $text] {
       incr inserted $count
     }
     close $stream
