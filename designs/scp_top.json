@@ -51,6 +51,7 @@
       "+test=limits",
       "+test=reset_core",
       "+test=reset_axi",
+      "+test=reset_axi_response",
       "+test=reset_both",
       "+test=config",
       "+test=credit7",

@@ -574,7 +574,6 @@ module scp_tb;
   // pairs whose records may still leave while rst_n takes hold
   pair_item draining[int];
   localparam int CORE_RESET_EDGES = 6;
-  localparam int AXI_RESET_EDGES = 2;
   int open_tag = -1;
   int extension_tag = -1;
   bit last_valid = 1'b0;
@@ -1009,7 +1008,9 @@ module scp_tb;
     axi_previous_data = data_outputs;
     axi_previous_judged = axi_judged;
 
-    if (axi_in_reset && axi_judged && cycle > axi_reset_first + AXI_RESET_EDGES) begin
+    // values sampled at an edge belong to the clk cycle before it, so the check
+    // starts with the cycle after the first axi_clk edge that samples the reset
+    if (axi_in_reset && axi_judged && cycle > axi_reset_first) begin
       if (outputs[6:2] !== 5'b0) begin
         fail($sformatf("register port ready or valid %b high while s_axi_aresetn is low, %0d edges after it was first sampled low",
                        outputs[6:2], cycle - axi_reset_first));
@@ -2165,6 +2166,59 @@ module scp_tb;
     check_quiet_counters();
   endtask
 
+  task automatic test_reset_axi_response();
+    axi_op op;
+    string names[5];
+    string request;
+    logic [4:0] outputs;
+    logic waiting;
+    int waited;
+
+    names = '{"s_axi_awready", "s_axi_wready", "s_axi_arready", "s_axi_bvalid", "s_axi_rvalid"};
+    for (int round = 0; round < 2; round++) begin
+      // a write, then a read, whose response waits for its ready
+      request = round == 0 ? "write" : "read";
+      if (round == 0) op = new_write(ADDR_GAP, 32'h0000_1234, 4'hF, 0, 0, 1000);
+      else op = new_read(ADDR_INSERT_MAX, 0, 1000);
+      start_op(op);
+      waited = 0;
+      while ((round == 0 ? s_axi_bvalid : s_axi_rvalid) !== 1'b1 && waited < 100) begin
+        step();
+        waited++;
+      end
+      if (waited >= 100) fail($sformatf("%s response not valid after %0d cycles", request, waited));
+      step(between(1, 6));
+      align_phase(round == 0);
+
+      // reset, first sampled at an axi_clk edge for the write and one clk edge earlier for the read
+      // the response level is read at the falling edge before each edge, where no output changes
+      axi_reset_remaining = 8;
+      do begin
+        @(negedge clk);
+        waiting = round == 0 ? s_axi_bvalid : s_axi_rvalid;
+        step();
+      end while (!axi_in_reset);
+      if (waiting !== 1'b1) fail($sformatf("%s response not waiting at the first axi_clk edge of s_axi_aresetn", request));
+
+      // port outputs in the clk cycle after that edge
+      @(negedge clk);
+      outputs = {s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid};
+      foreach (names[k]) begin
+        if (outputs[4 - k] !== 1'b0) begin
+          fail($sformatf("%s is %b in the clk cycle after the first axi_clk edge that samples s_axi_aresetn low, %s response waiting",
+                         names[k], outputs[4 - k], request));
+        end
+      end
+
+      // port after the release
+      while (axi_in_reset) step();
+      check_settings_registers(RESET_SETTINGS);
+      write_register(ADDR_INSERT_MAX, 32'h0000_0777);
+      expect_register(ADDR_INSERT_MAX, 32'h0000_0777);
+    end
+    write_register(ADDR_INSERT_MAX, 32'(RESET_SETTINGS.insert_max));
+  endtask
+
   task automatic test_reset_both();
     ready_percent = 75;
     garbage_beats = 1'b1;
@@ -2543,6 +2597,7 @@ module scp_tb;
       "limits": test_limits();
       "reset_core": test_reset_core();
       "reset_axi": test_reset_axi();
+      "reset_axi_response": test_reset_axi_response();
       "reset_both": test_reset_both();
       "config": test_config();
       "credit7": test_credit7();

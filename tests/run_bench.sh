@@ -13,6 +13,7 @@ runs=(
   "+test=limits"
   "+test=reset_core"
   "+test=reset_axi"
+  "+test=reset_axi_response"
   "+test=reset_both"
   "+test=config"
   "+test=credit7"
@@ -53,6 +54,6 @@ for run in "${runs[@]}"; do
     result=FAIL
     failed=1
   fi
-  printf '%-22s %-5s %6.2f s  %s\n' "$run" "$result" "$seconds" "$(grep '^FIGURE' "$log" | tr '\n' ' ')"
+  printf '%-26s %-5s %6.2f s  %s\n' "$run" "$result" "$seconds" "$(grep '^FIGURE' "$log" | tr '\n' ' ')"
 done
 exit $failed
