@@ -22,15 +22,7 @@ lassign [lock_placed] masters locked
 # sub-trees are padded and hold is repaired, so that both see their wires.
 set rehung [rehang_far_sinks 30.0]
 if {[llength $rehung]} {
-  foreach name $rehung {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_rehang.rpt {*}$::env(ECO_GLOBAL_ROUTE_ARGS)
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco_rehang.rpt \
-    -output_maze $::env(RESULTS_DIR)/maze_eco_rehang.log -verbose 1
+  route_again [lmap name $rehung {$block findNet $name}] rehang
   extract_corners 6_eco_rehang
   report_state rehung
 }
