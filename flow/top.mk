@@ -24,7 +24,8 @@ top-final: top-route
 
 # The ECO stage starts from a copy of the routed top and ends at the flow's
 # final report and GDS, in a folder of its own. Its first round pads the
-# sub-trees on the extracted wires and repairs slew, setup and hold, and its
+# sub-trees on the extracted wires and repairs slew, setup and hold, then
+# routes again the nets of any route violation that it leaves, and its
 # second routes the detoured nets again and repairs once more, its third
 # routes again the nets that are still detoured, and its fourth the nets
 # that are still long.
@@ -45,6 +46,7 @@ top-eco: top-final
 	cp $(eco_results)/6_1_fill.odb $(eco_results)/6_1_repaired.odb
 	cp $(eco_results)/6_1_fill.sdc $(eco_results)/6_1_repaired.sdc
 	cp $(eco_results)/6_eco_repair.spef $(eco_results)/6_1_repaired.spef
+	$(call run_script,scp_top_eco,flow/scripts/top_eco_violations.tcl) NUM_CORES=$(call cores,scp_top_eco_repair)
 ifneq ($(TOP_ECO_ROUNDS),1)
 	$(call run_script,scp_top_eco,flow/scripts/top_eco_slew.tcl)
 	cp $(eco_results)/6_1_fill.odb $(eco_results)/6_2_slew.odb
