@@ -20,10 +20,7 @@ proc violation_nets {report} {
   close $channel
   set nets {}
   foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
-    foreach source $sources {
-      if {![regexp {^net:(.+)$} $source -> name]} {
-        continue
-      }
+    foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
       set net [$block findNet $name]
       if {$net eq "NULL"} {
         set net [$block findNet [string map {\\ {}} $name]]
