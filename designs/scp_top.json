@@ -51,7 +51,6 @@
       "+test=limits",
       "+test=reset_core",
       "+test=reset_axi",
-      "+test=reset_axi_response",
       "+test=reset_both",
       "+test=config",
       "+test=credit7",

@@ -2596,8 +2596,10 @@ module scp_tb;
       "random": test_random();
       "limits": test_limits();
       "reset_core": test_reset_core();
-      "reset_axi": test_reset_axi();
-      "reset_axi_response": test_reset_axi_response();
+      "reset_axi": begin
+        test_reset_axi_response();
+        test_reset_axi();
+      end
       "reset_both": test_reset_both();
       "config": test_config();
       "credit7": test_credit7();

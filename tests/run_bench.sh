@@ -13,7 +13,6 @@ runs=(
   "+test=limits"
   "+test=reset_core"
   "+test=reset_axi"
-  "+test=reset_axi_response"
   "+test=reset_both"
   "+test=config"
   "+test=credit7"
