@@ -501,7 +501,10 @@ register arrival at SS, reads the constraints again for the port budgets of
 the padded tree, repairs slew against the library's 320 ps (the
 partitions' views give their pins no limit), setup and hold, and routes the
 changed nets. Its global routes assign the most critical 30% of the nets
-to layers by resistance. Only new and resized cells move. Those routes are
+to layers by resistance. Only new and resized cells move. Where the
+detailed route of the round leaves violations, the nets that they name lose
+their wires and are routed again, up to three times
+(``top_eco_violations.tcl``). Those routes are
 laid among the wires that the stage keeps, and the global router sends some
 of them round the lane block. A second round therefore routes again every
 signal net whose wires reach more than 40 um beyond the box of its pins,

@@ -159,10 +159,12 @@ partitions are counted apart.
 - SLVT share: cells whose master ends in ``_ASAP7_75t_SL``. The whole block
   counts each lane four times.
 - Hold buffers: hold repair (``repair_timing -hold``, in the flow's clock tree
-  and global routing steps) names each buffer and delay cell that it inserts
-  ``hold<n>``, and the check counts the cells of that name. The count from
-  the ``RSZ-0032`` lines of the stage logs is printed beside it for
-  comparison.
+  and global routing steps and in the top's ECO stage) names each buffer and
+  delay cell that it inserts ``hold<n>``, and the partitions' routed hold
+  pass names the buffers that it puts in front of short endpoints
+  ``hold_mend_<round>_<n>``. The check counts the cells of both names. The
+  count from the ``RSZ-0032`` and ``FLW-0972`` lines of the level's logs is
+  printed beside it for comparison.
 
 IR drop across levels
 ---------------------
