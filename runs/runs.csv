@@ -64,3 +64,10 @@ pair_extension,2026-12-26,3b9956e,scp_top,5_2_route,-563.3,-1354.7,-10.3,0,0,,,,
 pair_extension,2026-12-26,405b559,scp_top,eco_repair,-79.0,-169.0,8.5,0,0,,,,ECO first round after two stops (DRT-0222 on an emptied clock leaf; DPL-0036 on a wire buffer over a lane): 701 slew buffers on 558 nets; routed clean; figures from a two-corner session
 pair_extension,2026-12-26,405b559,scp_top,eco_slew,-8.3,-8.3,7.8,0,3057,,,,ECO second round: 180 detoured nets routed again; detailed route stayed at 3057 violations in the center channel from iteration 5 to 64; stopped and not used
 pair_extension,2026-12-26,1279803,scp_top,signoff,-33.7,-98.3,-9.8,0,32127,1849.3,11967,,route of 3b9956e and ECO first round: full signoff run SIGNOFF FAIL (21 pass; slack electrical clocks drc lvs fail; ir 1.55% VDD 1.68% VSS passes but for its stale pending row; levels read before the lane's run ended); flat setup -29.8 ps hold -2.1 ps
+register_reset,2026-12-27,1040cc1,scp_lane,signoff,22.4,0.0,16.5,0,0,3220.0,24253,57.6,clean checkout rebuilt: full signoff run SIGNOFF PASS (26 checks) with the same figures as the build of 4af672b
+register_reset,2026-12-27,1040cc1,scp_pairing,signoff,33.6,0.0,9.3,0,0,5597.0,40404,56.4,clean checkout rebuilt: full signoff run SIGNOFF PASS (26 checks) with the same figures as the build of 3b9956e
+register_reset,2026-12-27,76e9207,scp_top,5_1_grt,-213.4,-700.6,-40.4,0,,,,,register port reset fix and pair_data[7] timed; hold left to the ECO stage
+register_reset,2026-12-27,76e9207,scp_top,5_2_route,-50.5,-205.0,-4.8,0,0,,,,detailed route converged in 40 min at 10 threads (11017 1523 962 313 121 55 56 33 33 0)
+register_reset,2026-12-27,34d85ef,scp_top,eco_repair,-169.1,-3133.0,-0.4,0,68,,,,ECO first round: 19 registers rehung (DRT-1231 recovered after 78aea95); 687 slew and 320 hold buffers; route stayed at 68 violations (shorts with rehung clock leaves in the center channel)
+register_reset,2026-12-27,34d85ef,scp_top,eco_violations,-169.0,-3119.3,-0.6,0,0,,,,violation step: 40 nets of the 68 violations routed again; 0 after one pass
+register_reset,2026-12-27,34d85ef,scp_top,signoff,-169.0,-3119.0,-0.6,0,31794,1848.1,12015,,full signoff run SIGNOFF FAIL (23 pass; slack fails on the new hold/func/FF row and clocks on the stale clock-slew row; electrical drc lvs open); ir 1.56% VDD 1.96% VSS; flat setup -169.0 ps hold -0.6 ps
