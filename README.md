@@ -192,6 +192,13 @@ step's database is newer.
 | `make scan-shift`, `make reset-xprop` | the scan shift simulation and the four-state reset simulation |
 | `make signoff` | every level from a clean checkout to its views, `signoff run` at every level (the partitions' beside the top's flow), and the scripts above |
 
+The ECO stage's later rounds (`flow/scripts/top_eco_slew.tcl`,
+`top_eco_detours.tcl`, `top_eco_long.tcl`) stay in the tree but are not run
+by default or in CI. All three last ran, to a clean route, on the top of
+a558711 with the scripts of 15bd1bb (`runs/top_eco_long.rst`), and the second
+round on the top of 3b9956e with the scripts of 405b559, where it stalled
+(`runs/pair_extension.rst`). `TOP_ECO_ROUNDS=4` runs them after the first.
+
 A route repeats exactly only at the same thread count. The Makefile runs each
 level at the count of its handed-off result (lane 4, pairing partition 5, top
 10, the ECO stage 10), unless `NUM_CORES` is given on the command line.
