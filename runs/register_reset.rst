@@ -17,8 +17,9 @@ top, through a new layout run of the top from a clean checkout.
   no record type uses.
 - The layout check's hold-buffer share counted only ``hold<n>`` cells and
   missed the routed hold pass's ``hold_mend_<round>_<n>`` buffers (76e9207).
-  On the present partitions the pass inserted none, so the shares of the lane
-  and the pairing partition are unchanged.
+  On the present partitions the pass inserted one buffer, in the lane
+  (``FLW-0972] 1 endpoints mended``), so the shares of the lane and the
+  pairing partition are unchanged at two decimals.
 - Two pending rows had keys that covered more than their figures
   (``drc:rule/*``, ``clocks:slew/*``). The rows now name the failing items.
 

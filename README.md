@@ -141,7 +141,7 @@ figures are from `signoff run --only bench,coverage,mutants` in the CI run of
 | tap arrival spread | 20 ps | 12.4 ps at SS, 13.1 ps at FF (flat timing) | met |
 | insertion delay | 595 ps, 714 ps through the divider | 363.8 ps, 339.6 ps through the gate at SS (flat timing) | met |
 | register skew across the levels | 100 ps | `clk` 89.9 ps at SS, `axi_clk` 49.4 ps at FF (flat timing) | met |
-| hold buffers | under 10% of cell area | lane 6.97%, pairing 7.54%, top 4.73%, 6.92% in all, counting the routed hold pass's buffers too (none in the present partitions) | met |
+| hold buffers | under 10% of cell area | lane 6.97%, pairing 7.54%, top 4.73%, 6.92% in all, counting the routed hold pass's buffers too (one in the lane) | met |
 | transition | 320 ps (library) | lane and pairing none over (pairing worst 280.9 ps); top 339 pins over at SS, worst 657.9 ps | open at the top |
 | static IR drop | 3% per rail (1.0% partition, 2.0% top) | lane 0.33%, pairing 0.36% / 0.39%; top 1.56% / 1.96% (its `ir` check); 1.92% on VDD and 2.35% on VSS across the levels | met |
 | flat timing with extracted parasitics | every target above | setup -169.0 ps at SS, +186.7 ps at FF; hold +18.7 ps at SS, -0.6 ps at FF; across partition boundaries at SS setup -54.6 ps distributor to lane (the core reset), -17.2 ps lane to pairing, +195.9 ps pairing to lane, +159.0 ps lane to the top's registers; transition as above | open |
