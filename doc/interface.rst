@@ -530,8 +530,8 @@ does not list read as zero and ignore writes.
      - chains dropped by lane *k* beyond 64 per mate
 
 The counters wrap at 2\ :sup:`32` and are cleared only by ``rst_n``. They are
-read from the ``clk`` domain, so a read returns the count of events up to the
-``axi_clk`` edge at which its address is taken. The ``STATUS`` fields are
+read from the ``clk`` domain, so a read returns the count of events up to and
+including the ``axi_clk`` edge at which its address is taken. The ``STATUS`` fields are
 sampled likewise.
 
 Resets

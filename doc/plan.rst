@@ -197,10 +197,11 @@ Pairing partition
      - the top's pair output, driven from the partition's output registers
 
 The slot of lane *k* takes the lane's chains at addresses 64 × *k* plus the
-chain index of ``M0`` (mate 0) and ``M1`` (mate 1). ``chain_ready`` of a lane
-is low from a pair's second end-of-mate transfer until its end-of-pair record
-is written to the output buffer, and while a comparator read
-or another lane's write holds the memory that the transfer needs.
+chain index of ``M0`` (mate 0) and ``M1`` (mate 1). A lane's transfers wait
+in two input registers of the partition, and ``chain_ready`` of the lane is
+low while both are full. From a pair's second end-of-mate transfer until its
+end-of-pair record is written to the output buffer, the partition takes at
+most one more transfer from that lane.
 
 Size
 ----
