@@ -493,31 +493,27 @@ Extracted on its own, the routed clock gives:
 The global router's estimate of a net that already has wires comes out far
 too fast (taps at 80 ps at SS), so hold is not repaired at global routing.
 Slew is, and hold is repaired on the extracted route by the top's ECO stage
-(``make top-eco``, ``flow/scripts/top_eco_repair.tcl``). That stage first
-moves each register that lies more than 30 um from its sub-tree leaf buffer
-to the nearest leaf buffer of the same clock, and routes and extracts those
-clock nets. It then pads each sub-tree with ``BUFx4f`` buffers behind its
-root and in front of its early leaf buffers, to the partitions' mean
-register arrival at SS, reads the constraints again for the port budgets of
-the padded tree, repairs slew against the library's 320 ps (the
-partitions' views give their pins no limit), setup and hold, and routes the
-changed nets. Its global routes assign the most critical 30% of the nets
-to layers by resistance. Only new and resized cells move. Where the
-detailed route of the round leaves violations, the nets that they name lose
-their wires and are routed again, up to three times
-(``top_eco_violations.tcl``). Those routes are
-laid among the wires that the stage keeps, and the global router sends some
-of them round the lane block. A second round therefore routes again every
-signal net whose wires reach more than 40 um beyond the box of its pins,
-extracts the top and repairs once more, and a third routes again the nets
-that are still so detoured (``top_eco_slew.tcl``, ``top_eco_detours.tcl``).
-Those routes clear the global router's overflow by detours again, so a
-fourth round routes every net whose wires are longer than 1.5 times its pin
-box plus 30 um with no extra congestion rounds, and leaves the overflow to
-the detailed router (``top_eco_long.tcl``). On the top with the pair
-extension, the second round's detailed route stayed at 3,057 violations in
-the center channel, so ``make top-eco`` runs the first round only unless
-``TOP_ECO_ROUNDS`` asks for the others.
+(``make top-eco``, ``flow/scripts/top_eco_repair.tcl``). That stage moves
+each register that lies more than 30 um from its sub-tree leaf buffer to the
+nearest leaf buffer of the same clock. It then pads each sub-tree with
+``BUFx4f`` buffers behind its root and in front of its early leaf buffers,
+to the partitions' mean register arrival at SS, reads the constraints again
+for the port budgets of the padded tree, and repairs slew to the cells' own
+limits, setup and hold. The partitions' pins have no transition limit in
+their views, so the top's nets into them are not repaired for slew; their
+delay counts in the top's timing and in flat timing. Only new and resized
+cells move. The nets that the stage changes are timed on estimates of
+their wires, while every other net keeps its extracted parasitics. The
+global router runs in incremental mode: it keeps the routes of every other
+net, counts them against the capacity and routes only the changed nets,
+the most critical 30% of them on layers chosen by resistance. The changed
+nets are then timed on their global routes, and the detailed router routes
+them. Where it leaves violations, the nets that they name lose their wires
+and are routed again, up to three times (``top_eco_violations.tcl``). The
+round and that step each stop with an error when they would hand back a
+top that is slower in setup at SS, or that has more pins over their
+transition limit, than the top they were given. The partitions' repair on
+the routed block (``route_hold.tcl``) is held to the same rule.
 With both corners loaded, the session gives ``axi_clk`` one source latency
 at both corners, up to 24 ps off at the gate's output, so that error is
 added to the hold uncertainty between the two clocks for each repair, and

@@ -23,18 +23,12 @@ top-final: top-route
 	$(call top_report,6_final)
 
 # The ECO stage starts from a copy of the routed top and ends at the flow's
-# final report and GDS, in a folder of its own. Its first round pads the
-# sub-trees on the extracted wires and repairs slew, setup and hold, then
-# routes again the nets of any route violation that it leaves, and its
-# second routes the detoured nets again and repairs once more, its third
-# routes again the nets that are still detoured, and its fourth the nets
-# that are still long.
+# final report and GDS, in a folder of its own. Its round repairs slew, pads
+# the sub-trees on the extracted wires, repairs setup and hold and routes the
+# changed nets, and a second step routes again the nets of any route
+# violation that the round leaves. Each fails when it hands back a top that
+# is slower in setup or has more transition misses than it was given.
 eco_results = $(BUILD_DIR)/scp_top_eco/results
-
-# The second round's detailed route of the pair extension's top stayed at
-# 3,057 violations in the center channel, beside the first round's slew
-# buffers, so the stage ends after its first round unless more are asked for.
-TOP_ECO_ROUNDS ?= 1
 
 .PHONY: top-eco
 top-eco: top-final
@@ -43,24 +37,23 @@ top-eco: top-final
 	  cp $(BUILD_DIR)/scp_top/results/6_final.$$extension $(eco_results)/6_0_routed.$$extension; \
 	done
 	$(call run_script,scp_top_eco,flow/scripts/top_eco_repair.tcl) NUM_CORES=$(call cores,scp_top_eco_repair)
+	for attempt in 1 2 3 4; do \
+	  $(MAKE) --no-print-directory top-eco-route ATTEMPT=$$attempt && break; \
+	  grep -q 'FLW-0957' $(BUILD_DIR)/scp_top_eco/logs/top_eco_route_$$attempt.log && [ $$attempt -lt 4 ] || exit 1; \
+	done
 	cp $(eco_results)/6_1_fill.odb $(eco_results)/6_1_repaired.odb
 	cp $(eco_results)/6_1_fill.sdc $(eco_results)/6_1_repaired.sdc
 	cp $(eco_results)/6_eco_repair.spef $(eco_results)/6_1_repaired.spef
 	$(call run_script,scp_top_eco,flow/scripts/top_eco_violations.tcl) NUM_CORES=$(call cores,scp_top_eco_repair)
-ifneq ($(TOP_ECO_ROUNDS),1)
-	$(call run_script,scp_top_eco,flow/scripts/top_eco_slew.tcl)
-	cp $(eco_results)/6_1_fill.odb $(eco_results)/6_2_slew.odb
-	cp $(eco_results)/6_1_fill.sdc $(eco_results)/6_2_slew.sdc
-	cp $(eco_results)/6_eco_slew.spef $(eco_results)/6_2_slew.spef
-	$(call run_script,scp_top_eco,flow/scripts/top_eco_detours.tcl)
-	cp $(eco_results)/6_1_fill.odb $(eco_results)/6_3_detours.odb
-	cp $(eco_results)/6_1_fill.sdc $(eco_results)/6_3_detours.sdc
-	cp $(eco_results)/6_eco_detours_again.spef $(eco_results)/6_3_detours.spef
-	$(call run_script,scp_top_eco,flow/scripts/top_eco_long.tcl)
-endif
 	$(call orfs,scp_top_eco) do-6_final.sdc do-6_report do-gds
 	$(call top_report,6_final,scp_top_eco)
 	QT_QPA_PLATFORM=offscreen $(call run_script,scp_top_eco,flow/scripts/save_routed_image.tcl) OR_ARGS=-gui
+
+# the round's detailed route, started again in a new session after a stop on
+# a pin without an access point
+.PHONY: top-eco-route
+top-eco-route:
+	$(call run_script,scp_top_eco,flow/scripts/top_eco_route.tcl,_$(ATTEMPT)) NUM_CORES=$(call cores,scp_top_eco_repair)
 
 # one session for each corner
 top-views: top-eco

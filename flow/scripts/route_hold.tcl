@@ -32,6 +32,8 @@ set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
 extract_corners
 report_corner_slack 5_2_corners.rpt
+set start_setup [sta::worst_slack -max -scene slow]
+set start_slew [sta::max_slew_violation_count]
 
 set margin $::env(ROUTED_HOLD_REPAIR_MARGIN)
 set round 0
@@ -79,6 +81,18 @@ while {[llength [short_corners]] && $round < 2} {
   write_db $::env(RESULTS_DIR)/5_2_route.odb
   extract_corners
   report_corner_slack 5_2_corners_round$round.rpt
+}
+
+# The repair may not hand back a block that is slower in setup at SS, or
+# that has more pins over their transition limit, than the routed block.
+if {$round > 0} {
+  set setup [sta::worst_slack -max -scene slow]
+  set slew [sta::max_slew_violation_count]
+  utl::info FLW 962 [format "after %d rounds: setup %.1f ps and %d transition misses, given %.1f ps and %d" \
+    $round $setup $slew $start_setup $start_slew]
+  if {$setup < $start_setup - 0.05 || $slew > $start_slew} {
+    utl::error FLW 961 "the repair leaves the block slower in setup or with more transition misses than routed"
+  }
 }
 
 foreach corner [short_corners] {

@@ -1,11 +1,82 @@
 # Steps shared by the ECO rounds on the routed top
 
-# the round's starting database, constraints and parasitics (NAME.*)
+# The round's starting database, constraints and parasitics (NAME.*). A net
+# that the round changes is timed on a placement estimate of its wires, and
+# every other net keeps its extracted parasitics. Without the estimate, the
+# changed nets were timed with no wire at all (EST-0027), so the repairs
+# took them for faster than they were routed.
 proc open_round {name} {
   load_design $name.odb $name.sdc
   set_propagated_clock [all_clocks]
   define_process_corner -ext_model_index 0 X
+  set_wire_rc -clock -layers {M6 M7}
   read_parasitics $::env(RESULTS_DIR)/$name.spef
+  est::set_parasitics_src placement
+}
+
+# {setup worst slack at SS in ps, its TNS, pins over their transition limit}
+proc round_figures {} {
+  return [dict create \
+    setup [sta::worst_slack -max -scene slow] \
+    tns [sta::total_negative_slack -max -scene slow] \
+    slew [sta::max_slew_violation_count]]
+}
+
+# A round may not hand back a database that is slower in setup at SS, or
+# that has more pins over their transition limit, than the one it was given.
+proc check_round {start name} {
+  set end [round_figures]
+  utl::info FLW 962 [format "%s: setup %.1f ps (TNS %.1f ps) and %d transition misses, given %.1f ps (TNS %.1f ps) and %d" \
+    $name [dict get $end setup] [dict get $end tns] [dict get $end slew] \
+    [dict get $start setup] [dict get $start tns] [dict get $start slew]]
+  if {[dict get $end setup] < [dict get $start setup] - 0.05 || [dict get $end slew] > [dict get $start slew]} {
+    utl::error FLW 961 "$name leaves the top slower in setup or with more transition misses than it was given"
+  }
+}
+
+# timing nets of database nets, for the estimates of the changed nets
+proc timing_nets {nets} {
+  set found {}
+  foreach net $nets {
+    set timing_net [get_nets -quiet [$net getName]]
+    if {[llength $timing_net] != 1} {
+      utl::error FLW 959 "no timing net for [$net getName]"
+    }
+    lappend found $timing_net
+  }
+  return $found
+}
+
+# signal nets at the cells that are new or of another master than at the start
+proc changed_nets {masters} {
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
+# Estimates for nets changed by database edits, which the repairs' own
+# estimates do not see. The estimator crashes until the resizer has run
+# once in the session. It refuses some nets (EST-0104), which are named and
+# keep what they had.
+proc estimate_nets {nets name} {
+  set refused {}
+  foreach timing_net [timing_nets $nets] {
+    if {[catch {est::estimate_parasitic_net $timing_net}]} {
+      lappend refused [get_full_name $timing_net]
+    }
+  }
+  utl::info FLW 958 "$name: [expr {[llength $nets] - [llength $refused]}] nets estimated, [llength $refused] refused: [lrange $refused 0 19]"
 }
 
 # The flow's steps set the dont-use list each; without it, repair took
@@ -71,35 +142,134 @@ proc pins_without_access {} {
   return [lsort -unique $pins]
 }
 
-# Wires of every net at a new or resized cell are routed again.
-proc route_changed {changed name} {
+# Wires of every net at a new or resized cell, and of the other nets given,
+# go, and the nets are routed globally. The global router was started in
+# incremental mode before the changes, so it keeps the routes of every other
+# net and counts their guides against the capacity. A full global route
+# around the kept wires sent the changed nets round the lane block instead:
+# on the top of 34d85ef, 1,802 nets took 29 extra rounds, and a net of 87 um
+# between its pins got 408 um of wire. The changed nets are then timed on
+# their global routes.
+proc global_route_changed {changed extra_nets name} {
   set nets {}
   foreach inst $changed {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      if {$net ne "NULL" && ![$net isSpecial]} {
         dict set nets [$net getName] $net
       }
     }
   }
+  foreach net $extra_nets {
+    dict set nets [$net getName] $net
+  }
   utl::info FLW 987 "[llength $changed] cells new or resized, [dict size $nets] nets routed again"
-  route_again [dict values $nets] $name
+  foreach net [dict values $nets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$name.rpt \
+    {*}$::env(ECO_GLOBAL_ROUTE_ARGS)
+  est::set_parasitics_src global_routing
+  estimate_nets [dict values $nets] ${name}_global_route
+  report_state ${name}_global_route
 }
 
 # The nets lose their wires, and the global router routes the nets without
-# wires. After DRT-1231 the pin's net loses its wires too, and routing
-# starts again.
+# wires around the rest.
 proc route_again {nets name {global_route_args ""}} {
   if {$global_route_args eq ""} {
     set global_route_args $::env(ECO_GLOBAL_ROUTE_ARGS)
   }
-  set block [ord::get_db_block]
   foreach net $nets {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
   global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$name.rpt {*}$global_route_args
+  detailed_route_again $name
+}
+
+# Pins without an access point (DRT-1231), from the session's log
+proc access_pins {} {
+  set block [ord::get_db_block]
+  set iterms {}
+  foreach pin [pins_without_access] {
+    regexp {^(.*)/([^/]+)$} [string map {\\ {}} $pin] -> inst_name term_name
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      foreach other [$block getInsts] {
+        if {[string map {\\ {}} [$other getName]] eq $inst_name} {
+          set inst $other
+          break
+        }
+      }
+    }
+    if {$inst eq "NULL"} {
+      utl::error FLW 993 "no cell $inst_name for the pin without access point"
+    }
+    lappend iterms [$inst findITerm $term_name]
+  }
+  return $iterms
+}
+
+# The nets of the given pins lose their wires and get new global routes of
+# their own. Each pin is taken off its net and put back, so that the global
+# router in incremental mode routes those nets alone.
+proc route_pins_again {iterms} {
+  global_route -start_incremental
+  foreach iterm $iterms {
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    $iterm disconnect
+    $iterm connect $net
+    utl::info FLW 989 "routing again [$net getName] for [$iterm getName]"
+  }
+  global_route -end_incremental {*}$::env(ECO_GLOBAL_ROUTE_ARGS)
+}
+
+# A detailed route that stops on DRT-1231 is not started again in the same
+# session: every later route of such a session stayed at its violations
+# (68 on the top of 34d85ef, 1,776 in the first form of the incremental
+# round). The stopped route's pins are written to a file, and the next
+# session routes their nets again before its own detailed route.
+proc detailed_route_once {name} {
+  set pins_file $::env(RESULTS_DIR)/6_access_pins.txt
+  if {[file exists $pins_file]} {
+    set channel [open $pins_file]
+    set pin_names [split [string trim [read $channel]] "\n"]
+    close $channel
+    set block [ord::get_db_block]
+    set iterms {}
+    foreach pin_name $pin_names {
+      set iterm [$block findITerm $pin_name]
+      if {$iterm eq "NULL"} {
+        utl::error FLW 956 "no pin $pin_name of an earlier DRT-1231"
+      }
+      lappend iterms $iterm
+    }
+    route_pins_again $iterms
+  }
+  if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco_$name.rpt \
+                -output_maze $::env(RESULTS_DIR)/maze_eco_$name.log -verbose 1} message]} {
+    if {![string match *DRT-1231* $message]} {
+      error $message
+    }
+    set channel [open $pins_file a]
+    foreach iterm [access_pins] {
+      puts $channel [$iterm getName]
+    }
+    close $channel
+    utl::error FLW 957 "detailed route stopped on a pin without an access point, written to [file tail $pins_file]"
+  }
+}
+
+# After DRT-1231 the pin's net gets a new global route, and the detailed
+# route starts again in the same session. Only the violation step does so.
+proc detailed_route_again {name} {
   for {set attempt 1} {1} {incr attempt} {
     if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco_$name.rpt \
                    -output_maze $::env(RESULTS_DIR)/maze_eco_$name.log -verbose 1} message]} {
@@ -108,27 +278,7 @@ proc route_again {nets name {global_route_args ""}} {
     if {$attempt >= 4 || ![string match *DRT-1231* $message]} {
       error $message
     }
-    foreach pin [pins_without_access] {
-      regexp {^(.*)/([^/]+)$} [string map {\\ {}} $pin] -> inst_name term_name
-      set inst [$block findInst $inst_name]
-      if {$inst eq "NULL"} {
-        foreach other [$block getInsts] {
-          if {[string map {\\ {}} [$other getName]] eq $inst_name} {
-            set inst $other
-            break
-          }
-        }
-      }
-      if {$inst eq "NULL"} {
-        utl::error FLW 993 "no cell $inst_name for the pin without access point"
-      }
-      set net [[$inst findITerm $term_name] getNet]
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      utl::info FLW 989 "routing again after DRT-1231 at $pin, net [$net getName]"
-    }
-    global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$name.rpt {*}$global_route_args
+    route_pins_again [access_pins]
   }
 }
 
@@ -361,13 +511,13 @@ proc finish_routes {name} {
   }
 }
 
-# the flow's constraints with the budgets of the padded tree, less the
-# session's correction, and the round's parasitics and figures
-proc close_round {name} {
-  unset_session_error
+# the round's constraints, parasitics and figures against those that it was
+# given
+proc close_round {name start} {
   write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
   file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/5_route.sdc
   extract_corners 6_eco_$name
   report_state $name
   report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/top_eco_${name}_slew.rpt
+  check_round $start $name
 }

@@ -56,6 +56,7 @@ if {$count == 0} {
 }
 
 open_round 6_1_repaired
+set start [round_figures]
 prepare_changes
 hold_tree 1
 
@@ -80,6 +81,7 @@ file copy -force $::env(RESULTS_DIR)/6_1_repaired.sdc $::env(RESULTS_DIR)/5_rout
 extract_corners 6_eco_violations
 report_state violations
 report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/top_eco_violations_slew.rpt
+check_round $start violations
 
 # the round's result, for the later rounds
 file copy -force $::env(RESULTS_DIR)/6_1_fill.odb $::env(RESULTS_DIR)/6_1_repaired.odb

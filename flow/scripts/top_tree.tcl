@@ -431,8 +431,6 @@ proc repair_top {correction hold_margin setup_margin} {
   set uncertainty [expr {8 + ceil($session_error)}]
   set_clock_uncertainty -hold $uncertainty -from [get_clocks axi_clk] -to [get_clocks clk]
   set_clock_uncertainty -hold $uncertainty -from [get_clocks clk] -to [get_clocks axi_clk]
-  set_max_transition 320 [current_design]
-  repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin $setup_margin -verbose
   repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
 }

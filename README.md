@@ -186,18 +186,19 @@ step's database is newer.
 | `make lane-place`, `make pairing-place`, `make top-place` | one level through global and detailed placement |
 | `make lane-final`, `make pairing-final` | a partition through clock tree, routing, fill and GDS |
 | `make lane-views`, `make pairing-views` | a partition's hand-off views (GDS, LEF, Liberty for each corner, netlist, SPEF, SDC) |
-| `make top-cts`, `make top-route`, `make top-final`, `make top-eco`, `make top-views` | the top through its H-tree, the clock routed first and then the rest, GDS, the ECO stage on the routed database (registers moved to nearer clock leaves, sub-tree pads, slew, setup and hold, and the nets of any route violation that it leaves routed again; with `TOP_ECO_ROUNDS=4` also the detoured and long nets routed again) and views |
+| `make top-cts`, `make top-route`, `make top-final`, `make top-eco`, `make top-views` | the top through its H-tree, the clock routed first and then the rest, GDS, the ECO stage on the routed database (slew, registers moved to nearer clock leaves, sub-tree pads, setup and hold, the changed nets routed in incremental mode, and the nets of any route violation that it leaves routed again) and views |
 | `make check-floorplan LEVEL=scp_lane` | the floorplan and scan check on a placed level |
 | `make checks` | flat timing and the targets that the sign-off command does not measure (`doc/signoff.rst`) |
 | `make scan-shift`, `make reset-xprop` | the scan shift simulation and the four-state reset simulation |
 | `make signoff` | every level from a clean checkout to its views, `signoff run` at every level (the partitions' beside the top's flow), and the scripts above |
 
 The ECO stage's later rounds (`flow/scripts/top_eco_slew.tcl`,
-`top_eco_detours.tcl`, `top_eco_long.tcl`) stay in the tree but are not run
-by default or in CI. All three last ran, to a clean route, on the top of
-a558711 with the scripts of 15bd1bb (`runs/top_eco_long.rst`), and the second
-round on the top of 3b9956e with the scripts of 405b559, where it stalled
-(`runs/pair_extension.rst`). `TOP_ECO_ROUNDS=4` runs them after the first.
+`top_eco_detours.tcl`, `top_eco_long.tcl`) route again the nets that the
+first round's full global route had sent round the lane block. The first
+round now routes its changed nets in incremental mode, and the later rounds
+are no longer part of the build or CI. They stay in the tree and run with
+the scripts of commit 3d457f7, where `TOP_ECO_ROUNDS=4` runs them after the
+first round.
 
 A route repeats exactly only at the same thread count. The Makefile runs each
 level at the count of its handed-off result (lane 4, pairing partition 5, top
