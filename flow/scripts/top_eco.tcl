@@ -14,12 +14,38 @@ proc open_round {name} {
   est::set_parasitics_src placement
 }
 
+# Pins over their transition limit at SS as sign-off counts them. Its
+# constraints hold every pin to 320 ps, and the flow's only hold cells to
+# their own limits, so the partitions' pins and the ports are counted
+# against 320 ps here.
+proc transition_misses {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -scene slow
+  set misses {}
+  foreach {line pin} [regexp -all -inline -line {^(\S+)\s.*VIOLATED} [sta::redirect_string_end]] {
+    dict set misses $pin 1
+  }
+  set pins [get_ports *]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set pins [concat $pins [get_pins -of_objects [get_cells [$inst getName]]]]
+    }
+  }
+  foreach pin $pins {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > 320} {
+      dict set misses [get_full_name $pin] 1
+    }
+  }
+  return [dict size $misses]
+}
+
 # {setup worst slack at SS in ps, its TNS, pins over their transition limit}
 proc round_figures {} {
   return [dict create \
     setup [sta::worst_slack -max -scene slow] \
     tns [sta::total_negative_slack -max -scene slow] \
-    slew [sta::max_slew_violation_count]]
+    slew [transition_misses]]
 }
 
 # A round may not hand back a database that is slower in setup at SS, or

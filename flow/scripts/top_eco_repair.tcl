@@ -19,10 +19,11 @@ set correction [gate_correction]
 lassign [lock_placed] masters locked
 global_route -start_incremental
 
-# Slew is repaired to the cells' own limits, as at global routing. A 320 ps
-# limit on every pin also buffered the nets into the partitions' pins, which
-# have no limit in their views: 687 buffers on 543 nets of the top of
-# 34d85ef, whose routes filled the center channel.
+# Slew is repaired to the cells' own limits, as at global routing. The
+# 320 ps limit that sign-off's constraints set on every pin also buffered
+# the nets into the partitions' pins: 687 buffers on 543 nets of the top of
+# 34d85ef, whose routes filled the center channel and went round the lane
+# block.
 hold_tree 1
 repair_design -slew_margin 10 -cap_margin 10
 

@@ -1,5 +1,6 @@
-# Detailed route of the ECO round (top_eco_repair.tcl), in a session of its
-# own, from 6_1_global.*; it writes 6_1_fill.odb. A route that stops on a pin
+# Detailed route of an ECO round (ECO_ROUND: repair for top_eco_repair.tcl,
+# transition for top_eco_transition.tcl), in a session of its own, from
+# 6_1_global.*; it writes 6_1_fill.odb. A route that stops on a pin
 # without an access point leaves the pin in 6_access_pins.txt, and the next
 # session routes that pin's net again first.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -12,10 +13,11 @@ define_process_corner -ext_model_index 0 X
 prepare_changes
 hold_tree 1
 
-detailed_route_once repair
-finish_routes repair
+set round $::env(ECO_ROUND)
+detailed_route_once $round
+finish_routes $round
 
 set channel [open $::env(RESULTS_DIR)/6_1_start.txt]
 set start [read $channel]
 close $channel
-close_round repair $start
+close_round $round $start

@@ -1,10 +1,10 @@
-# Route violations left by the first ECO round: the nets named in the
+# Route violations left by an ECO round (ECO_ROUND): the nets named in the
 # detailed router's last report lose their wires and are routed again, with
 # nothing else changed, until none is left or three passes are done. On the
-# top of d8b1788 the round's route stopped at 68 violations, shorts on M5 and
-# M6 in the center channel between signal nets and the clock leaves that the
-# round had routed before its repairs. The step starts from the round's
-# database, constraints and parasitics (6_1_repaired.*) and writes
+# top of d8b1788 the first round's route stopped at 68 violations, shorts on
+# M5 and M6 in the center channel between signal nets and the clock leaves
+# that the round had routed before its repairs. The step starts from the
+# round's database, constraints and parasitics (6_1_repaired.*) and writes
 # 6_1_fill.odb for the flow's final report and GDS, and the round's result
 # again as 6_1_repaired.*.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -43,10 +43,10 @@ proc violation_count {report} {
   return $count
 }
 
-# the last report that the first round's router wrote
-set reports [glob -nocomplain $::env(REPORTS_DIR)/5_route_drc_eco_repair*.rpt]
+# the last report that the round's router wrote
+set reports [glob -nocomplain $::env(REPORTS_DIR)/5_route_drc_eco_$::env(ECO_ROUND)*.rpt]
 if {![llength $reports]} {
-  utl::error FLW 966 "no route report of the first ECO round"
+  utl::error FLW 966 "no route report of the ECO round $::env(ECO_ROUND)"
 }
 set report [lindex [lsort -command {apply {{a b} {expr {[file mtime $a] - [file mtime $b]}}}} $reports] end]
 set count [violation_count $report]
@@ -63,8 +63,8 @@ hold_tree 1
 for {set pass 1} {$count > 0 && $pass <= 3} {incr pass} {
   set nets [violation_nets $report]
   utl::info FLW 964 "pass $pass: $count violations on [llength $nets] nets, routed again"
-  route_again $nets violations$pass
-  set report $::env(REPORTS_DIR)/5_route_drc_eco_violations$pass.rpt
+  route_again $nets $::env(ECO_ROUND)_violations$pass
+  set report $::env(REPORTS_DIR)/5_route_drc_eco_$::env(ECO_ROUND)_violations$pass.rpt
   set count [violation_count $report]
 }
 finish_routes violations
