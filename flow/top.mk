@@ -28,8 +28,9 @@ top-final: top-route
 # setup and hold and routes the changed nets; its second repairs the
 # transitions on the nets into partition pins and repairs setup and hold
 # again. After each round's detailed route, a step routes again the nets of
-# any route violation that it leaves. Each round and step fails when it
-# hands back a top that is slower in setup or has more transition misses
+# any route violation that it leaves. A last step gives the cells of paths
+# that still miss setup a faster Vt flavor. Each round and step fails when
+# it hands back a top that is slower in setup or has more transition misses
 # than it was given.
 eco_results = $(BUILD_DIR)/scp_top_eco/results
 eco_round = $(call run_script,scp_top_eco,flow/scripts/$(1),$(2)) NUM_CORES=$(call cores,scp_top_eco_repair)
@@ -44,6 +45,7 @@ top-eco: top-final
 	$(MAKE) --no-print-directory top-eco-route ECO_ROUND=repair
 	$(call eco_round,top_eco_transition.tcl)
 	$(MAKE) --no-print-directory top-eco-route ECO_ROUND=transition
+	$(call eco_round,top_eco_vt.tcl)
 	$(call orfs,scp_top_eco) do-6_final.sdc do-6_report do-gds
 	$(call top_report,6_final,scp_top_eco)
 	QT_QPA_PLATFORM=offscreen $(call run_script,scp_top_eco,flow/scripts/save_routed_image.tcl) OR_ARGS=-gui

@@ -58,9 +58,12 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # resistance. At the top's own global route the same option stalled the
 # detailed route (runs/top_layer_assignment.rst).
 export ECO_GLOBAL_ROUTE_ARGS = $(GLOBAL_ROUTE_ARGS) -resistance_aware -critical_nets_percentage 30
-# The ECO stage's last round keeps the first route of each long net and
-# leaves its overflow to the detailed router.
+# The ECO stage's later rounds of 3d457f7 keep the first route of each long
+# net and leave its overflow to the detailed router.
 export ECO_LONG_GLOBAL_ROUTE_ARGS = -congestion_iterations 0 -allow_congestion -verbose -resistance_aware
+# The ECO stage's Vt step aims above zero, since flat timing can read a path
+# lower than the top's own view.
+export ECO_VT_SETUP_MARGIN = 10
 
 # finishing: M8 and M9 get their resistance, and each corner its parasitics
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/top_final.tcl
