@@ -46,6 +46,7 @@ top-eco: top-final
 	$(call eco_round,top_eco_transition.tcl)
 	$(MAKE) --no-print-directory top-eco-route ECO_ROUND=transition
 	$(call eco_round,top_eco_vt.tcl)
+	$(MAKE) --no-print-directory top-eco-route ECO_ROUND=vt
 	$(call orfs,scp_top_eco) do-6_final.sdc do-6_report do-gds
 	$(call top_report,6_final,scp_top_eco)
 	QT_QPA_PLATFORM=offscreen $(call run_script,scp_top_eco,flow/scripts/save_routed_image.tcl) OR_ARGS=-gui

@@ -1,5 +1,6 @@
 # Detailed route of an ECO round (ECO_ROUND: repair for top_eco_repair.tcl,
-# transition for top_eco_transition.tcl), in a session of its own, from
+# transition for top_eco_transition.tcl, vt for top_eco_vt.tcl), in a
+# session of its own, from
 # 6_1_global.*; it writes 6_1_fill.odb. A route that stops on a pin
 # without an access point leaves the pin in 6_access_pins.txt, and the next
 # session routes that pin's net again first.
