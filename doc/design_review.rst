@@ -141,33 +141,26 @@ of the top-level testbench (``+test=NAME``).
        for 41% more wire and wire delays of 100 to 290 ps between the top's
        repeaters.
      - serious
-     - Partly fixed in the top's ECO stage. The router takes the surplus
-       round the lane block on M7 and the south and north channels, on
-       routes of up to 600 um with long runs on M4. The ECO stage now
-       repairs slew against the library's 320 ps, so these nets get
-       repeaters, and its routes assign the critical nets to layers by
-       resistance. Flat timing then meets setup (+19.0 ps, lane to pairing
-       +167.4 ps) and hold. Two more rounds of the stage route again the
-       nets that its own route sent round the lane block and repair once
-       more, which left 7 pins over 320 ps at SS
-       (``runs/top_eco_detours.rst``), and a fourth routes the nets that
-       are still long with no extra congestion rounds, after which no pin
-       is over the limit (``runs/top_eco_long.rst``). The channel keeps its capacity. The
-       same layer assignment at the top's own global route gave +35.3 ps
-       after repair, but its detailed route stalled, and routed in two
-       calls it ended at -203.9 ps after the ECO stage's first round
-       (``runs/top_layer_assignment.rst``). The routed top of d4f5905 has almost no M6 above the lanes,
-       although the partitions leave M6 free: the global router derates M6
+     - Partly fixed. The router takes the surplus round the lane block on
+       M7 and the south and north channels, on routes of up to 600 um with
+       long runs on M4. Sign-off's constraints hold the partitions' pins to
+       320 ps, and before the top's ECO stage 1,134 pins missed that at SS,
+       up to 1.66 ns at ``u_pairing/chain_data[256]``. The stage's second
+       round puts repeaters on those nets. They land in the center channel,
+       and a full global route around the kept wires takes many of their
+       nets round the lane block again, so 228 pins stay over the limit at
+       SS on the handed-off top (worst ``u_pairing/chain_data[108]``,
+       0.835 ns). Setup and hold are met after the stage
+       (``runs/top_eco_incremental.rst``). The channel keeps its capacity.
+       The same layer assignment at the top's own global route gave
+       +35.3 ps after repair, but its detailed route stalled
+       (``runs/top_layer_assignment.rst``). The global router derates M6
        above a hardened block to 4 of its 9 tracks in each routing cell,
-       and a probe without other nets still found M6 routes across the
-       lanes. The top rebuilt with the new grid misses setup by 1.7 ps
-       alone, but flat timing still misses by 134.8 ps on a chain bus,
-       whose nets reach the pairing partition with up to 1.41 ns of
-       transition. Lane pins grouped by bus (hit pins west, chain pins
-       east) cut the placed nets across x = 165 um from 827 to 549, but
-       679 then crossed x = 200 um and the top missed setup by 77.3 ps
-       after its ECO stage, so that change was not taken.
+       although the partitions leave M6 free. Lane pins grouped by bus (hit
+       pins west, chain pins east) cut the placed nets across x = 165 um
+       from 827 to 549, but 679 then crossed x = 200 um and the top missed
+       setup by 77.3 ps after its ECO stage, so that change was not taken.
      - top global route (``runs/top_global_route.rst``,
        ``runs/top_transition.rst``, ``runs/top_rebuild.rst``,
-       ``runs/top_layer_assignment.rst``, ``runs/top_eco_long.rst``);
-       flat timing
+       ``runs/top_layer_assignment.rst``, ``runs/top_eco_long.rst``,
+       ``runs/top_eco_incremental.rst``); flat timing

@@ -493,27 +493,47 @@ Extracted on its own, the routed clock gives:
 The global router's estimate of a net that already has wires comes out far
 too fast (taps at 80 ps at SS), so hold is not repaired at global routing.
 Slew is, and hold is repaired on the extracted route by the top's ECO stage
-(``make top-eco``, ``flow/scripts/top_eco_repair.tcl``). That stage moves
-each register that lies more than 30 um from its sub-tree leaf buffer to the
-nearest leaf buffer of the same clock. It then pads each sub-tree with
-``BUFx4f`` buffers behind its root and in front of its early leaf buffers,
-to the partitions' mean register arrival at SS, reads the constraints again
-for the port budgets of the padded tree, and repairs slew to the cells' own
-limits, setup and hold. The partitions' pins have no transition limit in
-their views, so the top's nets into them are not repaired for slew; their
-delay counts in the top's timing and in flat timing. Only new and resized
-cells move. The nets that the stage changes are timed on estimates of
-their wires, while every other net keeps its extracted parasitics. The
-global router runs in incremental mode: it keeps the routes of every other
-net, counts them against the capacity and routes only the changed nets,
-the most critical 30% of them on layers chosen by resistance. The changed
-nets are then timed on their global routes, and the detailed router routes
-them. Where it leaves violations, the nets that they name lose their wires
-and are routed again, up to three times (``top_eco_violations.tcl``). The
-round and that step each stop with an error when they would hand back a
-top that is slower in setup at SS, or that has more pins over their
-transition limit, than the top they were given. The partitions' repair on
-the routed block (``route_hold.tcl``) is held to the same rule.
+(``make top-eco``), which works on a copy of the routed top in two rounds
+and a last step. Only new and resized cells move. The nets that a round
+changes are timed on estimates of their wires, while every other net keeps
+its extracted parasitics, and are timed again on their global routes
+before the detailed route.
+
+The first round (``flow/scripts/top_eco_repair.tcl``) repairs slew to the
+cells' own limits, moves each register that lies more than 30 um from its
+sub-tree leaf buffer to the nearest leaf buffer of the same clock, pads
+each sub-tree with ``BUFx4f`` buffers behind its root and in front of its
+early leaf buffers to the partitions' mean register arrival at SS, reads
+the constraints again for the port budgets of the padded tree, and repairs
+setup and hold. The global router runs in incremental mode: it keeps the
+routes of every other net, counts them against the capacity and routes
+only the changed nets, the most critical 30% of them on layers chosen by
+resistance.
+
+The second round (``top_eco_transition.tcl``) repairs slew against the
+320 ps that sign-off's constraints set on every pin. That limit falls on
+the top's nets into partition pins, which run round the lane block (row S3
+of the design review), and their repeaters land in the center channel, so
+their nets are routed by a full global route, which may take them round
+the lane block again. Setup and hold are then repaired once more, with
+incremental routing.
+
+Each round's detailed route runs in a session of its own
+(``top_eco_route.tcl``). A route that stops on a pin without an access
+point (DRT-1231) leaves the pin in a file, and the next session routes that
+pin's net again first, since a route started again in the same session
+stays at its violations. Where a detailed route leaves violations, the nets
+that they name lose their wires and are routed again, up to three times
+(``top_eco_violations.tcl``). The last step (``top_eco_vt.tcl``) gives the
+cells of paths that still miss setup at SS, with a 10 ps margin for flat
+timing, a faster Vt flavor of the same footprint, which needs no new wire.
+
+Every round and step stops with an error when it would hand back a top
+that is slower in setup at SS, or that has more pins over their transition
+limit as sign-off counts them, than the top that it was given. The second
+round trades setup for transitions, so it is held to the routed top's
+setup instead of the first round's. The partitions' repair on the routed
+block (``route_hold.tcl``) is held to the same rule.
 With both corners loaded, the session gives ``axi_clk`` one source latency
 at both corners, up to 24 ps off at the gate's output, so that error is
 added to the hold uncertainty between the two clocks for each repair, and

@@ -71,3 +71,8 @@ register_reset,2026-12-27,76e9207,scp_top,5_2_route,-50.5,-205.0,-4.8,0,0,,,,det
 register_reset,2026-12-27,34d85ef,scp_top,eco_repair,-169.1,-3133.0,-0.4,0,68,,,,ECO first round: 19 registers rehung (DRT-1231 recovered after 78aea95); 687 slew and 320 hold buffers; route stayed at 68 violations (shorts with rehung clock leaves in the center channel)
 register_reset,2026-12-27,34d85ef,scp_top,eco_violations,-169.0,-3119.3,-0.6,0,0,,,,violation step: 40 nets of the 68 violations routed again; 0 after one pass
 register_reset,2026-12-27,34d85ef,scp_top,signoff,-169.0,-3119.0,-0.6,0,31794,1848.1,12015,,full signoff run SIGNOFF FAIL (23 pass; slack fails on the new hold/func/FF row and clocks on the stale clock-slew row; electrical drc lvs open); ir 1.56% VDD 1.96% VSS; flat setup -169.0 ps hold -0.6 ps
+top_eco_incremental,2026-12-27,310e3a4,scp_top,eco_repair,12.1,0.0,5.0,0,0,,,,first round mended (cells' slew limits; changed nets estimated; incremental global route; detailed route in its own sessions after DRT-1231): 370 cells new or resized; 1030 transition misses against 1134 routed
+top_eco_incremental,2026-12-27,310e3a4,scp_top,signoff,12.1,0.0,7.0,0,31755,,,,full signoff run on the first round: SIGNOFF FAIL (24 pass); every slack item passes; 1030 pins over 320 ps at SS (worst u_pairing/chain_data[256] 1.662 ns); flat setup -209.9 ps (lane to pairing) hold +1.6 ps
+top_eco_incremental,2026-12-27,98262e6,scp_top,eco_transition,-34.7,-46.1,7.3,0,0,,,,second round: 740 repeaters on 518 nets into partition pins by a full global route; 229 transition misses; flat setup -34.7 ps (distributor to lane +122.4 ps; lane to pairing +101.5 ps) hold +2.8 ps
+top_eco_incremental,2026-12-27,6685c99,scp_top,eco_vt,27.7,0.0,7.7,0,0,,,,Vt step: 11 cells to SLVT on the two paths that missed setup; their nets routed again (245 4 4 0); 229 transition misses
+top_eco_incremental,2026-12-27,6685c99,scp_top,signoff,27.7,0.0,7.7,0,31828,2019.8,,,full signoff run SIGNOFF OPEN (25 pass; electrical drc lvs open): 228 pins over 320 ps at SS (worst u_pairing/chain_data[108] 0.835 ns); ir 1.56% VDD 1.96% VSS; flat setup +27.7 ps hold +2.8 ps; make checks all pass

@@ -35,15 +35,15 @@ scp_top,bench_credit_latency_max,9
 scp_top,bench_cycles_per_pair,32
 scp_top,bench_cycles_per_pair16,77.97
 scp_top,bench_cycles_per_pair_shapes,32
-scp_top,cell_area_um2,1848.07
+scp_top,cell_area_um2,2019.8
 scp_top,core_area_um2,65635.2
 scp_top,die_area_um2,66760.1
 scp_top,excepted_endpoints,0
 scp_top,exceptions,4
-scp_top,hold_slack_ns,-0.000638
+scp_top,hold_slack_ns,0.007715
 scp_top,period_ns,0.938
-scp_top,power_mw,234.145
-scp_top,setup_slack_ns,-0.168956
+scp_top,power_mw,234.3
+scp_top,setup_slack_ns,0.027692
 scp_top,synth_cells,9464
 scp_top,timed_endpoints,12184
-scp_top,wire_length_um,276451
+scp_top,wire_length_um,271495
