@@ -36,9 +36,9 @@ was compared with the box of its pins.
       :header-rows: 1
 
       * - Net
-        - Pin box
-        - Before
-        - After
+        - Pin box after the round
+        - Wire before
+        - Wire after
       * - ``net3524`` (``place3525``, on the worst path)
         - 86.8 um
         - 147.6 um
@@ -56,7 +56,8 @@ was compared with the box of its pins.
         -
         - 402.9 um
 
-   ``place3525``, a ``BUFx2``, then drove 62.7 fF with a 357 ps transition
+   Two of these nets lost pins to new buffers, so their pin boxes shrank
+   while their wires grew. ``place3525``, a ``BUFx2``, then drove 62.7 fF with a 357 ps transition
    on the core reset's path to ``u_counters.pair_ended``, the worst path at
    sign-off.
 
